@@ -1,0 +1,684 @@
+=========================================
+Loganberry-GSQ Geometry Sequencer
+=========================================
+
+-----------------------------------------
+Specification
+-----------------------------------------
+
+1. Design
+=========
+
+Loganberry-GSQ is the display-list geometry sequencer of an avionics graphics
+processor. It takes a display list from the display-list DMA as a 64-bit
+valid/ready stream, keeps the transform and lighting state, and sends one
+transformed and lit vertex every four ``clk_core`` cycles to the rasterizer of
+a cockpit display over a 128-bit valid/ready port. A 32-bit AHB-Lite slave on
+the fabric clock ``hclk`` holds control, status and a per-list cycle budget.
+
+The block is one flat level, ``gsq``, with top module ``gsq_top``, in IHP
+SG13G2. It contains about 33,000 standard cells and eight single-port SRAM
+macros. The base revision is closed at 132 MHz (7.575 ns). The second revision
+reaches 137.5 MHz (7.273 ns) by timing ECO on the routed base database, with
+the function unchanged.
+
+The units are listed below in the order of the data flow.
+
+=======================  ====================================================
+Module                   Function
+=======================  ====================================================
+``gsq_dma_in``           DMA intake register, ping-pong fill of
+                         ``u_cmdbuf0`` and ``u_cmdbuf1``, buffer hand-over
+``gsq_parser``           command read and decode, state-load strobes, stack
+                         sequencing, vertex-array writes, draw walker, slot
+                         counter, vertex credits, list cycle count, latency
+                         measurement, error flags
+``gsq_state``            transform and lighting state registers in
+                         clock-gated load groups, stack data path to
+                         ``u_mvstack``
+``gsq_varray``           ``u_vpos0``, ``u_vpos1`` and ``u_vcol``, their
+                         capture registers and the distribution registers
+``gsq_xform``            transform engine with ``LANES`` instances of
+                         ``gsq_xform_lane`` (24 x 20-bit multiply-accumulate)
+``gsq_light``            lighting engine with ``LANES`` instances of
+                         ``gsq_light_lane`` (16 x 16-bit multiply-accumulate)
+                         and the color stage
+``gsq_outq``             output assembly, the queue on ``u_ptq0`` and
+                         ``u_ptq1``, the output buffer and the rasterizer port
+``gsq_ahb``              AHB-Lite slave, register file and the crossings
+                         between ``hclk`` and ``clk_core``
+wrappers                 ``gsq_sram_256x64``, ``gsq_sram_64x64``,
+                         ``gsq_sram_256x32``, ``gsq_icg``, ``gsq_sync``,
+                         ``gsq_rst_sync``
+=======================  ====================================================
+
+The top-level parameter ``LANES`` sets the number of lanes in each engine. It
+is 4 or 2. At 4 lanes a vertex takes 4 cycles, and at 2 lanes it takes 8. The
+delivered block uses 4.
+
+2. Ports
+========
+
+Every port is a scalar or a packed vector. The signals of each interface are
+defined in full in *Loganberry-GSQ Interface*. The port list is as follows.
+
+==================  =====  =====  ==========  ======================================
+Port                Dir    Width  Clock       Function
+==================  =====  =====  ==========  ======================================
+``clk_core``        in     1                  core clock
+``rst_n``           in     1      async       core reset, active low
+``dma_valid``       in     1      clk_core    DMA word valid
+``dma_data``        in     64     clk_core    DMA word
+``dma_last``        in     1      clk_core    last word of a DMA transfer
+``dma_ready``       out    1      clk_core    block accepts a DMA word
+``rast_valid``      out    1      clk_core    vertex valid
+``rast_data``       out    128    clk_core    vertex (section 4.4)
+``rast_ready``      in     1      clk_core    rasterizer accepts the vertex
+``hclk``            in     1                  AHB-Lite clock
+``hresetn``         in     1      hclk        AHB-Lite reset, active low
+``hsel``            in     1      hclk        slave select
+``haddr``           in     12     hclk        byte address
+``htrans``          in     2      hclk        transfer type
+``hwrite``          in     1      hclk        write
+``hsize``           in     3      hclk        transfer size
+``hwdata``          in     32     hclk        write data
+``hready``          in     1      hclk        previous transfer complete
+``hreadyout``       out    1      hclk        slave ready
+``hresp``           out    1      hclk        response
+``hrdata``          out    32     hclk        read data
+``irq``             out    1      hclk        interrupt, active high level
+``scan_in``         in     8      both        scan chain inputs
+``scan_en``         in     1      both        scan shift enable
+``test_mode``       in     1      static      test mode
+``scan_out``        out    8      both        scan chain outputs
+==================  =====  =====  ==========  ======================================
+
+The scan ports stand in the RTL with ``scan_out`` tied low. The chains are
+inserted and stitched in the flow (section 11).
+
+3. Number formats
+=================
+
+All signed quantities are two's complement. A format written Qm.f has f
+fraction bits. The formats below set the multiplier widths and the state size.
+
+==================================  ========  =======  ==========================
+Quantity                            Width     Format   Range
+==================================  ========  =======  ==========================
+position x, y, z                    24        Q15.8    -32768 to 32767.996
+normal nx, ny, nz                   16        Q1.14    -2 to 1.99994
+vertex color R, G, B, A             8 each    unsigned 0 to 255
+MVP element, columns 0 to 2 (12)    20        Q7.12    -128 to 127.9998
+MVP translation, column 3 (4)       24        Q15.8    -32768 to 32767.996
+normal-matrix element (9)           16        Q1.14    -2 to 1.99994
+light direction L0, L1, L2          16        Q1.14    -2 to 1.99994
+light color R, G, B                 8 each    unsigned value / 256
+ambient R, G, B                     8 each    unsigned value / 256
+clip x, y, z, w                     24        Q15.8    saturated
+==================================  ========  =======  ==========================
+
+The translation column is stored at the width and scale of a position, so
+that a translation over the whole position range can be loaded without
+scaling the matrix. The state therefore holds 12 x 20 + 4 x 24 = 336 MVP bits,
+144 normal-matrix bits, 48 light-direction bits and 48 color bits, 576 flops
+in all.
+
+The MVP element in row r and column c has the element number e = 4r + c. The
+normal-matrix element in row r and column c has the element number 3r + c.
+
+4. Function
+===========
+
+4.1 Transform
+-------------
+
+Each vertex is transformed by the MVP matrix with w = 1. For each row r (0 to
+3, giving x, y, z and w):
+
+.. code-block:: text
+
+   sum_r  = m[r][0]*x + m[r][1]*y + m[r][2]*z + t[r]*4096
+   clip_r = saturate24((sum_r + 2048) >>> 12)
+
+The products of a 20-bit Q7.12 element and a 24-bit Q15.8 coordinate carry
+20 fraction bits. The translation t[r] is multiplied by the constant 1.0 in
+Q7.12 (4096) on the lane's 20-bit input, so it is aligned with the other
+products without a separate adder. ``>>>`` is an arithmetic shift, so the
+rounding is to nearest with ties toward plus infinity. ``saturate24`` clamps
+to -8388608 and 8388607. The sum needs 46 bits and is exact.
+
+4.2 Lighting
+------------
+
+The lighting applies the normal matrix NM, one directional light L, a light
+color and an ambient term. All steps are exact integer operations.
+
+.. code-block:: text
+
+   s_r   = NM[r][0]*nx + NM[r][1]*ny + NM[r][2]*nz          r = 0, 1, 2
+   n_r   = saturate16((s_r + 8192) >>> 14)
+   dot   = n_0*L0 + n_1*L1 + n_2*L2
+   d     = clamp((dot + 8192) >>> 14, 0, 32767)
+   t_c   = (d * light_c + 8192) >> 14                        c = R, G, B
+   i_c   = min(256, ambient_c + t_c)
+   out_c = (color_c * i_c + 128) >> 8
+
+``saturate16`` clamps to -32768 and 32767. The intensity i_c is a 9-bit
+value in which 256 stands for 1.0, so out_c never exceeds 255. Alpha passes
+unchanged. The normal is not renormalized.
+
+4.3 Vertex arrays
+-----------------
+
+The vertex arrays hold 256 vertices. A vertex entry is 128 bits of position
+and normal, held in ``u_vpos0`` (bits 63:0) and ``u_vpos1`` (bits 127:64),
+and a 32-bit color in ``u_vcol``. The fields of the position entry are given
+below.
+
+========  ==========  ======
+Bits      Field       Format
+========  ==========  ======
+23:0      x           Q15.8
+47:24     y           Q15.8
+71:48     z           Q15.8
+87:72     nx          Q1.14
+103:88    ny          Q1.14
+119:104   nz          Q1.14
+127:120   unused      stored as loaded, never read
+========  ==========  ======
+
+A color word holds R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24. The
+arrays are not cleared by a reset.
+
+4.4 Output vertex
+-----------------
+
+Each vertex leaves on ``rast_data`` in the layout below.
+
+==========  =======
+Bits        Field
+==========  =======
+23:0        clip x
+47:24       clip y
+71:48       clip z
+95:72       clip w
+103:96      R
+111:104     G
+119:112     B
+127:120     A
+==========  =======
+
+Vertices leave in the order in which they were issued. None is lost or
+repeated.
+
+5. Command set
+==============
+
+5.1 Command word
+----------------
+
+A command word carries the opcode in bits 63:56, an index in bits 55:48 and a
+48-bit payload in bits 47:0. The opcodes are given below. Every other opcode
+sets ERR_OPCODE and is otherwise ignored.
+
+========  ============  =====================================================
+Opcode    Command       Action
+========  ============  =====================================================
+0x00      NOP           none
+0x10      LOAD_MVP      two MVP elements, index 0 to 7
+0x11      LOAD_NM       two normal-matrix elements, index 0 to 4
+0x12      LOAD_LIGHT    light direction or colors, index 0 to 2
+0x20      PUSH          push the MVP and normal matrix onto the stack
+0x21      POP           pop the MVP and normal matrix from the stack
+0x30      VLOAD_POS     block load of position entries
+0x31      VLOAD_COL     block load of colors
+0x40      DRAW          draw a range of vertices
+0xF0      END_LIST      end of the display list
+========  ============  =====================================================
+
+A load with an index out of its range sets ERR_INDEX and is otherwise
+ignored. The index field of the other commands is ignored.
+
+5.2 State loads
+---------------
+
+A state load writes its elements at its decode edge, so a DRAW decoded in the
+next cycle uses the new values. The payload fields are given below. A 20-bit
+MVP element is taken from bits 19:0 of its 24-bit field, and bits 23:20 of
+that field are ignored.
+
+==========  =====  ==========================  ==========================
+Command     Index  Payload bits 23:0            Payload bits 47:24
+==========  =====  ==========================  ==========================
+LOAD_MVP    k      element 2k                   element 2k + 1
+LOAD_NM     0..3   element 2k in bits 15:0      element 2k + 1 in 39:24
+LOAD_NM     4      element 8 in bits 15:0       ignored
+LOAD_LIGHT  0      L0 in bits 15:0              L1 in bits 39:24
+LOAD_LIGHT  1      L2 in bits 15:0              ignored
+LOAD_LIGHT  2      light color R, G, B          ambient R, G, B
+==========  =====  ==========================  ==========================
+
+Colors are packed with R in the lowest byte of the field. Every state
+register is 0 after a core reset.
+
+5.3 Matrix stack
+----------------
+
+The stack has eight levels. A level holds the MVP and the normal matrix, 480
+bits, as eight 64-bit words in ``u_mvstack``. The 480 bits are packed as the
+vector F, with MVP element 0 in the lowest bits, the 16 MVP elements in
+element order at their own widths, and then the nine normal-matrix elements.
+Word j of level k is at address 8k + j and holds F[60j+59:60j] in bits 59:0,
+with bits 63:60 zero.
+
+PUSH writes the state to the level given by the stack depth and then
+increments the depth. POP decrements the depth and then loads the state from
+that level. PUSH at depth 8 sets ERR_OVERFLOW, and POP at depth 0 sets
+ERR_UNDERFLOW. In both cases the command is not executed and the state and the
+depth are unchanged. The light direction and colors are not stacked. A core
+reset sets the depth to 0.
+
+5.4 Block loads
+---------------
+
+VLOAD_POS and VLOAD_COL carry the first index in payload bits 7:0 and the
+count minus one in bits 15:8, so a block holds 1 to 256 entries. The raw
+array words follow the header directly and are not decoded as commands.
+Indices wrap modulo 256.
+
+A VLOAD_POS block of n entries is followed by 2n words. The first word of an
+entry is written to ``u_vpos0`` (entry bits 63:0) and the second to
+``u_vpos1`` (entry bits 127:64).
+
+A VLOAD_COL block of n entries is followed by ceil(n / 2) words. Bits 31:0 of
+word j are the color of entry first + 2j, and bits 63:32 the color of entry
+first + 2j + 1. When n is odd, bits 63:32 of the last word are ignored. A
+vertex therefore costs 2.5 command words to load.
+
+5.5 DRAW
+--------
+
+DRAW carries the first index in payload bits 7:0 and the count minus one in
+bits 15:8, so a draw has 1 to 256 vertices. The walker issues the vertices
+first, first + 1 and so on, modulo 256, one at each slot boundary
+(section 6.3).
+
+5.6 END_LIST
+------------
+
+END_LIST ends the display list. It completes when the list's last vertex has
+been accepted at the rasterizer port. The list's cycle count then stops, the
+LIST_DONE event is raised, and the next word is the first word of the next
+list.
+
+6. Operation
+============
+
+6.1 Command buffers
+-------------------
+
+The DMA fills ``u_cmdbuf0`` and ``u_cmdbuf1`` alternately, starting with
+``u_cmdbuf0`` after a core reset. A word accepted at edge a (``dma_valid`` and
+``dma_ready`` high) is held in the intake register and written to the buffer
+at edge a + 1. A buffer is handed over to the parser when its 256th word or a
+word with ``dma_last`` is written. The parser reads the handed-over buffers in
+the same alternating order.
+
+A buffer returns to the DMA side only when the parser has decoded its last
+word and that word needs no further read. Only then can it be refilled, so a
+word at the end of a buffer that is held and read again is never overwritten.
+
+``dma_ready`` is low during a core reset, until the core has received its
+configuration after the reset (section 7.3), while CTRL.ENABLE is 0, and while
+neither buffer can take a word.
+
+6.2 Command read and decode
+---------------------------
+
+The parser reads one command word a cycle. The address of a read is sampled
+by the command buffer at edge 0, the word is captured at the buffer's pins at
+edge 1, and it is decoded in the cycle that ends at edge 2, its decode edge.
+A command that completes at its decode edge is followed by the next word at
+the next edge.
+
+A command that is held, or that takes several cycles, keeps the word behind
+it from decoding. The address of that word is sampled again at every edge of
+the hold, so that the word is decoded in the first cycle that the hold
+allows. The edge 0 of a word is the last sampling of its address before its
+decode. The latency of a draw and the cycle count of a list count from that
+edge.
+
+The table below gives, for each command, when it completes.
+
+=============================  ==============================================
+Command                        Completes at its decode edge when
+=============================  ==============================================
+NOP, unknown opcode            always
+DRAW                           the walker has no vertex left to issue at the
+                               start of the decode cycle
+VLOAD_POS, VLOAD_COL header    the walker has no vertex left to issue at the
+                               start of the decode cycle
+raw position word              always, written at its decode edge
+raw color word                 after two decode cycles, one color written at
+                               each decode edge (one cycle for the second
+                               half of an odd block)
+LOAD_MVP, LOAD_NM, LOAD_LIGHT  the walker has no vertex left, and the decode
+                               edge is at least 16 edges after the issue
+                               edge of the last vertex issued
+PUSH                           as a load, and then after 8 cycles, one stack
+                               word written at each decode edge
+POP                            as a load, and then after 10 cycles (8 reads
+                               and the 2-cycle read pipeline)
+END_LIST                       the walker has no vertex left and every issued
+                               vertex has been accepted at the rasterizer port
+=============================  ==============================================
+
+The wait of 16 edges lets the last vertex of a draw pass engine cycle 13, the
+last cycle that reads the state (section 8.3). A PUSH or POP that fails its
+depth check completes at the decode edge that its wait allows.
+
+6.3 Walker, slots and credits
+-----------------------------
+
+A free-running slot counter counts 16 / LANES cycles. A slot boundary is an
+edge at which the counter returns to 0. The walker issues a vertex at a slot
+boundary when it has a vertex left, its DRAW has been decoded at an earlier
+edge, and fewer than 256 vertices are in flight. The issue edge is the edge
+at which the vertex arrays sample the vertex's address. A draw decoded while
+the walker is idle issues its first vertex at the first slot boundary after
+its decode edge, which is 1 to 16 / LANES edges later.
+
+A vertex is in flight from its issue edge until it is accepted at the
+rasterizer port. The 256 credits match the queue's 256 entries, so the queue
+never overflows, and backpressure from ``rast_ready`` stops the walker and
+never the engines.
+
+6.4 Lists and the cycle budget
+------------------------------
+
+A list starts with its first word and ends with its END_LIST. Its cycle count
+runs from the edge 0 of its first word to the decode edge of its END_LIST.
+LIST_CYCLES holds the count of the last completed list. The counter saturates
+at 2\ :sup:`32` - 1.
+
+When BUDGET is not 0 and the running count of a list exceeds BUDGET, the
+OVERRUN event is raised once for that list. The core compares against the
+BUDGET value that it holds in the cycle of the comparison.
+
+6.5 Draw latency
+----------------
+
+The latency of a draw is the number of edges from its edge 0 to the edge at
+which its first vertex is loaded into the output buffer, so that
+``rast_valid`` is high for it. LAT_MAX holds the largest latency since the
+last core reset over the draws for which ``rast_ready`` was high at every edge
+of that interval. The counter saturates at 65535.
+
+7. Clocks, resets and crossings
+===============================
+
+7.1 Clocks
+----------
+
+``clk_core`` runs every unit but ``gsq_ahb``'s register file. ``hclk`` runs
+the AHB-Lite slave and the registers that software reads and writes. The two
+clocks are asynchronous.
+
+7.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through ``gsq_rst_sync``,
+two flops on ``clk_core``. ``test_mode`` bypasses the synchronizer. ``hresetn``
+is asserted asynchronously and released synchronously to ``hclk`` by the
+system, as AHB-Lite provides, so the ``hclk`` domain takes it directly. A
+reset of one domain alone clears that domain only.
+
+Each reset must be held low for at least 4 cycles of ``clk_core`` and 4
+cycles of ``hclk``, with both clocks running, alone or together. This clears
+the request and acknowledge handshakes of section 7.3 from any state.
+
+A core reset has the effects below.
+
+* The command buffers, the walker, the engines, the queue and the output
+  buffer are emptied. ``dma_ready`` and ``rast_valid`` are low.
+* The state registers, the stack depth, LIST_CYCLES and LAT_MAX in the core
+  are 0. The SRAM contents are not cleared.
+* The core's copies of CTRL and BUDGET are 0 until the first configuration
+  transfer after the reset. ``dma_ready`` stays low until then.
+* A list in progress is abandoned. The DMA must restart at the first word of
+  a list after a core reset (*Loganberry-GSQ Interface*, DMA stream).
+
+An AHB reset has the effects below.
+
+* The AHB-Lite slave accepts no transfer while ``hresetn`` is low.
+* Every register in the ``hclk`` domain returns to its reset value and
+  ``irq`` is low.
+* The next configuration transfer carries the reset values of CTRL and
+  BUDGET to the core, which then stops accepting DMA words (ENABLE is 0). The
+  core finishes the words that its buffers already hold.
+* The next status transfer restores LIST_CYCLES, LAT_MAX, BUSY and READY in
+  the ``hclk`` domain.
+
+7.3 Crossings
+-------------
+
+Two request and acknowledge handshakes, with four phases each, run
+continuously in opposite directions.
+
+* The configuration transfer carries CTRL.ENABLE and BUDGET from ``hclk`` to
+  ``clk_core``.
+* The status transfer carries the events raised since the last transfer
+  (LIST_DONE, OVERRUN, ERR_OPCODE, ERR_INDEX, ERR_OVERFLOW, ERR_UNDERFLOW),
+  the levels BUSY and READY, and the values of LIST_CYCLES and LAT_MAX from
+  ``clk_core`` to ``hclk``.
+
+Each side loads its holding register only while no request of its own is
+pending and the acknowledge has returned to low, and starts the next
+transfer as soon as the last one has ended. The holding registers have no
+reset, so a reset of the sending side never changes data that the receiving
+side may be capturing. The receiving side captures the held data in the
+cycle after its synchronizer shows the request high. Every request and
+acknowledge crosses through a ``gsq_sync`` of two flops.
+
+A write to CTRL or BUDGET reaches the core within 10 cycles of ``hclk`` and 10
+cycles of ``clk_core``. After a core reset, the core counts as configured,
+and READY is raised, when the first configuration transfer has been captured.
+
+8. Engines
+==========
+
+8.1 Lanes
+---------
+
+Each engine has LANES lanes. A lane is a two-stage multiply-accumulate. In the
+first stage it multiplies the operands that the slot schedule selects and
+registers the product. In the second stage it adds the product to its
+accumulator, or loads the accumulator with it at the first product of a sum.
+The transform lanes multiply a 24-bit by a 20-bit operand, and the lighting
+lanes a 16-bit by a 16-bit operand.
+
+Each vertex enters the engines at its distribution registers, two edges after
+its issue edge. Engine cycle 0 of a vertex is the cycle that follows, and
+engine cycle c has the slot phase c modulo 16 / LANES. The engines never
+stall, and every (lane, phase) pair serves exactly one operation of a vertex,
+so vertices that enter at successive slot boundaries never collide.
+
+8.2 Slot schedule at four lanes
+-------------------------------
+
+The transform lane r computes row r of the MVP over phases 0 to 3, with the
+operands (x, m[r][0]), (y, m[r][1]), (z, m[r][2]) and (t[r], 4096), in engine
+cycles 0 to 3.
+
+The lighting lanes follow the schedule below. Engine cycles are given for a
+vertex that enters at engine cycle 0.
+
+======  =======  ===============  =========================================
+Lane    Phase    Engine cycle     Operation
+======  =======  ===============  =========================================
+0..2    0..2     0, 1, 2          s_r, row r = lane, column = phase
+3       1..3     5, 6, 7          dot, term (phase - 1)
+0..2    3        11               d * light_c, channel = lane
+3       0        none             idle
+======  =======  ===============  =========================================
+
+8.3 Pipeline at four lanes
+--------------------------
+
+The schedule of one vertex, with edges counted from its issue edge I, is
+given below.
+
+=========  ===================================================================
+Edge       Step
+=========  ===================================================================
+I          address sampled by ``u_vpos0``, ``u_vpos1`` and ``u_vcol``
+I + 1      entry captured at the arrays' pins
+I + 2      distribution registers, engine cycle 0 follows
+I + 3..8   transform products and sums, clip rounded and saturated at I + 8
+I + 7      n_0, n_1, n_2 rounded and saturated
+I + 12     d rounded and clamped
+I + 15     light term products summed
+I + 16     i_c (ambient read in engine cycle 13)
+I + 17     out_c, the color stage, and the transform result aligned with it
+I + 18     output assembly register
+I + 19     output buffer, ``rast_valid`` high
+=========  ===================================================================
+
+The engines read the MVP in engine cycles 0 to 3, the normal matrix in 0 to
+2, the light direction in 5 to 7, the light color in 11 and the ambient color
+in 13. The latency of a draw is therefore 3 + w + 19 = 22 + w edges, where w
+(0 to 3) is the wait for a slot boundary after the decode edge. It lies
+between 22 and 25, within the bound of 27.
+
+8.4 Two lanes
+-------------
+
+At two lanes each engine takes 8 cycles a vertex. The transform lane l
+computes rows l and l + 2 in phases 0 to 3 and 4 to 7. The lighting schedule
+and the resulting latency at two lanes are given in section 8.5. The bound of
+27 cycles applies at four lanes only.
+
+9. Output queue and rasterizer port
+===================================
+
+The assembled vertex goes straight to the output buffer when the queue is
+empty and the output buffer is empty or is being accepted at the same edge.
+Otherwise it is written to the queue, a 256 x 128 memory built from
+``u_ptq0`` (bits 63:0) and ``u_ptq1`` (bits 127:64). The queue is read in
+order into the output buffer as the rasterizer accepts vertices. A write and
+a read of the queue never fall in the same cycle, because the memories are
+single-ported. When both are wanted, the write goes first and the read waits
+one cycle.
+
+``rast_valid`` and ``rast_data`` come from the output buffer register. Once
+``rast_valid`` is high, it stays high and ``rast_data`` stays unchanged until
+the edge at which ``rast_ready`` is high.
+
+10. Registers
+=============
+
+The register map, the access types, the reset values and the outcome of
+every request that meets another on one register are given in
+*Loganberry-GSQ Interface*, Registers. The map is summarized below.
+
+========  ============  ======  ==========  =================================
+Offset    Name          Access  Reset       Function
+========  ============  ======  ==========  =================================
+0x000     ID            RO      0x47535101  block identifier and revision
+0x004     CTRL          RW      0           bit 0 ENABLE
+0x008     BUDGET        RW      0           list cycle budget, 0 disables
+0x00C     STATUS        RO/W1C  0           events and levels
+0x010     IRQ_ENABLE    RW      0           bits 5:0 enable STATUS bits 5:0
+0x014     LIST_CYCLES   RO      0           cycle count of the last list
+0x018     LAT_MAX       RO      0           bits 15:0 largest draw latency
+========  ============  ======  ==========  =================================
+
+The STATUS bits are listed below. Bits 5:0 are set by events from the core
+and cleared by writing 1. Bits 8 and 9 are levels from the core.
+
+=====  =============  ===================================================
+Bit    Name           Set by
+=====  =============  ===================================================
+0      LIST_DONE      END_LIST completed
+1      OVERRUN        a list's count exceeded a non-zero BUDGET
+2      ERR_OPCODE     unknown opcode
+3      ERR_INDEX      load index out of range
+4      ERR_OVERFLOW   PUSH at depth 8
+5      ERR_UNDERFLOW  POP at depth 0
+8      BUSY           the core is inside a list
+9      READY          the core is configured and ENABLE is 1
+=====  =============  ===================================================
+
+``irq`` is a register in the ``hclk`` domain, high while any of STATUS bits
+5:0 is 1 with its IRQ_ENABLE bit set.
+
+11. Scan and clock gating
+=========================
+
+The block has full scan with eight chains. Chains 0 to 6 hold the
+``clk_core`` flops, balanced by length, and chain 7 holds the ``hclk`` flops,
+so no chain mixes clocks. In the ``shift`` mode both clocks run at 25 MHz,
+``scan_en`` is 1 and ``test_mode`` is 1. ``test_mode`` bypasses the core reset
+synchronizer. The SRAMs are not in the chains and their BIST ports are tied
+inactive.
+
+Clock gates are ``gsq_icg`` cells with their test enable on ``scan_en``. Each
+state load group, each engine and the queue's write side have a gate.
+
+12. Internal boundaries
+=======================
+
+The unit boundaries are fixed so that the units can be built and tested
+apart. Signals are named from the driving unit, and all are on ``clk_core``
+unless stated.
+
+12.1 Command buffers
+--------------------
+
+``gsq_parser`` drives ``command_read``, ``command_buffer`` and
+``command_address[7:0]``, sampled by the selected buffer at the end of the
+cycle, and ``buffer_release[1:0]``, a one-cycle pulse for each buffer that it
+returns. ``gsq_dma_in`` drives ``command_word[63:0]``, the capture register at
+the buffers' pins, loaded one edge after the read, ``buffer_ready[1:0]``,
+high from hand-over to release, and ``buffer_count0[8:0]`` and
+``buffer_count1[8:0]``, the number of words in each handed-over buffer.
+
+12.2 State
+----------
+
+``gsq_parser`` drives ``load_valid``, ``load_group[1:0]`` (0 MVP, 1 NM, 2
+LIGHT), ``load_index[2:0]`` and ``load_payload[47:0]``, applied at the end of
+the cycle, and for the stack ``stack_enable``, ``stack_write``,
+``stack_address[5:0]``, ``stack_rotate`` (PUSH, rotate F down by 60 bits at
+the end of the cycle while word F[59:0] is written) and ``stack_shift`` (POP,
+shift the captured stack word in at the top of F). ``gsq_state`` drives
+``mvp_state[335:0]`` (F[335:0]), ``normal_matrix[143:0]`` (F[479:336]),
+``light_direction[47:0]`` (L0 lowest), ``light_color[23:0]`` and
+``ambient_color[23:0]``.
+
+12.3 Vertex arrays and engines
+------------------------------
+
+``gsq_parser`` drives ``array_write``, ``array_select[1:0]`` (0 ``u_vpos0``,
+1 ``u_vpos1``, 2 ``u_vcol``), ``array_index[7:0]`` and
+``array_write_data[63:0]``, ``issue_valid`` and ``issue_index[7:0]``, each
+sampled by the arrays at the end of the cycle, and ``slot_phase``, the slot
+phase of the current cycle, which is 0 in the cycle that follows a slot
+boundary. ``gsq_varray`` drives ``vertex_valid``, high in engine cycle 0,
+``vertex_position[71:0]`` (x lowest), ``vertex_normal[47:0]`` (nx lowest) and
+``vertex_color[31:0]``, held until the next vertex. ``gsq_xform`` drives
+``clip_valid`` and ``clip_data[95:0]``, and ``gsq_light`` drives
+``color_valid`` and ``color_data[31:0]``, both valid in the same cycle, the
+cycle before the output assembly edge.
+
+12.4 Output and status
+----------------------
+
+``gsq_outq`` drives the rasterizer port and ``vertex_presented``, high in the
+first cycle in which a vertex stands in the output buffer. ``gsq_parser``
+counts vertices in flight from ``issue_valid`` and the accepted transfers at
+the port. ``gsq_ahb`` drives ``core_enable``, ``core_budget[31:0]`` and
+``core_configured`` in the ``clk_core`` domain, and takes
+``event_list_done``, ``event_overrun``, ``event_error[3:0]`` (opcode, index,
+overflow, underflow), ``core_busy``, ``list_cycles[31:0]`` and
+``latency_max[15:0]`` from the core.

@@ -1,0 +1,30 @@
+// =============================================================================
+// gsq_rst_sync.sv
+// Core reset synchronizer with test bypass
+// =============================================================================
+
+module gsq_rst_sync (
+    input  logic clk,
+    input  logic reset_n_in,
+    input  logic test_mode,
+    output logic reset_n_out
+);
+
+    logic stage1;
+    logic stage2;
+
+    // assert asynchronously, release on clk
+    always_ff @(posedge clk or negedge reset_n_in) begin
+        if (!reset_n_in) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Scan controls the reset from the pin, so test_mode bypasses both stages.
+    assign reset_n_out = test_mode ? reset_n_in : stage2;
+
+endmodule
