@@ -682,3 +682,356 @@ the port. ``gsq_ahb`` drives ``core_enable``, ``core_budget[31:0]`` and
 ``event_list_done``, ``event_overrun``, ``event_error[3:0]`` (opcode, index,
 overflow, underflow), ``core_busy``, ``list_cycles[31:0]`` and
 ``latency_max[15:0]`` from the core.
+
+13. Floorplan
+=============
+
+13.1 Outline
+------------
+
+The outline is a rectangle of 1.6:1. It is sized so that the standard cells
+fill 52% of the free area, which is the outline less the macros, their halos
+and the keep-out. The channels between macros hold cells and count as free
+area. With A_cells the cell area of the synthesized netlist, A_macro the
+macro area of 659,061 um\ :sup:`2`, A_halo the area of the halos drawn and H
+the height of the outline, the outline follows from the rule below.
+
+.. code-block:: text
+
+   A_cells = 0.52 * (1.6 * H * H - (H / 4) * (H / 4) - A_macro - A_halo)
+   H       = sqrt((A_cells / 0.52 + A_macro + A_halo) / 1.5375)
+   W       = 1.6 * H
+
+A Python generator in the flow derives the outline from the synthesized cell
+area, counting every halo and channel that it draws, and places the rows, the
+macros, the channels and the pins, finding each object in the design by
+query. It is run again whenever the cell area changes. The planned figures
+below rest on about 0.55 mm\ :sup:`2` of cells and about 0.18 mm\ :sup:`2` of
+halos. The measured figures are entered when the flow reports them.
+
+============================  ==============  ========================  ==================
+Figure                        Rule            Planned                   Measured
+============================  ==============  ========================  ==================
+cell area                     synthesized     about 0.55 mm\ :sup:`2`   not yet measured
+outline width W               1.6 H           about 1,780 um            not yet measured
+outline height H              derived         about 1,110 um            not yet measured
+keep-out side                 H / 4           about 278 um              not yet measured
+utilization of free area      52%             52%                       not yet measured
+============================  ==============  ========================  ==================
+
+The rows set lower bounds on the outline. Rows S2 and S1 each hold two macros
+of 784.48 um with at least 150 um between them, so the width must be at
+least 1,718.96 um. At 52% the derived width meets that bound at about
+0.49 mm\ :sup:`2` of cells, and it is about 60 um wider at the planned area.
+On the west edge the rows use 709.48 um of the height: four rows of
+118.78 um, one of 64.36 um, channel N of 90 um and four halos of 20 um
+toward the core band and channel S. At the planned height about 400 um remain
+for the core band and channel S.
+
+13.2 Keep-out
+-------------
+
+The keep-out is a square at the north-east corner with a side of a quarter
+of the outline's height. It is left for the chip's process monitor and
+thermal diode. It has a hard placement blockage and routing blockages on
+Metal1 to TopMetal1, and it holds no power straps. No pin is placed on its
+edges.
+
+13.3 Macro rows
+---------------
+
+The macros sit in rows along the north and south edges, flush with the die
+edges, with their pins toward the logic. They are placed in R0 or MX only,
+because the flow does not rotate macros by 90 degrees, so every SRAM pin lies
+on a horizontal macro edge. No signal crosses a macro from north to south,
+because Metal2 to Metal4 are obstructed over it and Metal5 runs east and
+west. Every row therefore leaves openings where the logic on its two sides
+meets. The rows are listed below from north to south.
+
+=============  ==================================================  =============
+Row            Contents                                            Orientation
+=============  ==================================================  =============
+N1             ``u_cmdbuf0`` at the west corner, ``u_vcol`` east   R0, pins
+               of it, both on the north edge                       south
+channel N      DMA intake, command capture registers, the shared
+               tie cells of both buffers
+N2             ``u_cmdbuf1`` at the west edge, facing              MX, pins
+               ``u_cmdbuf0`` across channel N                      north
+N3             ``u_mvstack`` at the west edge, back to back with   R0, pins
+               ``u_cmdbuf1``                                       south
+core band      parser and state (north-west), transform lanes
+               over the vertex arrays (west and centre), lighting
+               lanes (centre and east, below ``u_vcol``), output
+               assembly (east)
+S2             ``u_vpos0`` at the west edge, a vertical channel,   MX, pins
+               ``u_vpos1``                                         north
+channel S      queue write and capture registers, open to the
+               east edge
+S1             ``u_ptq0`` at the west corner, a gap below the S2   MX, pins
+               channel, ``u_ptq1`` at the east corner, all on the  north
+               south edge
+=============  ==================================================  =============
+
+13.4 Channels and halos
+-----------------------
+
+The channels and their minimum widths are given below. Widths above the
+minimum are set from the density map of the first placement and the
+congestion map of the first global route.
+
+=================  ===================================  =========  ===========================
+Channel            Between                              Minimum    Carries
+=================  ===================================  =========  ===========================
+channel N          rows N1 and N2                       90 um      DMA intake, command
+                                                                   capture, tie cells
+S2 channel         ``u_vpos0`` and ``u_vpos1``          150 um     queue buses, AHB
+                                                                   crossings, scan
+S1 gap             ``u_ptq0`` and ``u_ptq1``            150 um     ``gsq_ahb``, south pins
+channel S          rows S2 and S1                       not set    queue write and capture
+=================  ===================================  =========  ===========================
+
+Channel N holds about 20,300 um\ :sup:`2` of cells in the plan's count, which
+at 52% needs about 50 um of rows along the 784 um of the buffers. A width of
+90 um less two halos of 5 um leaves 80 um of rows. Tie cells are shared, with
+a fanout of at most 8. The S2 channel and the S1 gap below it join channel S
+and ``gsq_ahb`` to the core band. They carry about 370 nets, which a 131 um
+opening could not route (*Loganberry-GSQ Design Review*, case R9).
+
+Halos are 20 um on macro faces toward logic and 5 um on the faces inside
+channel N.
+
+13.5 Pins
+---------
+
+The pins are placed by edge as given below. The spans are planned figures at
+the planned outline.
+
+=======  ===============================================  =====  ===========================
+Edge     Interface                                        Pins   Span
+=======  ===============================================  =====  ===========================
+west     DMA stream                                       67     along channel N, at least
+                                                                 90 um
+east     rasterizer port                                  130    between channel S and the
+                                                                 keep-out, about 700 um
+south    AHB-Lite slave, interrupt, scan and test,        109    the S1 gap, about 210 um
+         ``clk_core``, ``rst_n``, ``hclk``
+north    none                                             0
+=======  ===============================================  =====  ===========================
+
+The 306 pins are all the signal ports of section 2. The power pins are the
+TopMetal1 straps of section 14.
+
+13.6 Logic placement
+--------------------
+
+The logic follows the data flow from west to east in the core band, as in
+the row table of section 13.3, and ``gsq_ahb`` is placed in the S1 gap
+beside its pins. The placement of each lane group is guided by a region or
+by padding, so that the lanes stay beside their distribution registers and
+their rows of the state.
+
+14. Power grid
+==============
+
+14.1 Straps
+-----------
+
+The grid has Metal1 follow-pin rails along the standard-cell rows,
+horizontal Metal5 straps and vertical TopMetal1 straps. The block's VDD and
+VSS pins are its TopMetal1 straps. TopMetal2 belongs to the chip, and the
+block draws nothing on it. Signals use Metal1 to Metal5 and share Metal5 with
+the straps. The keep-out holds no straps.
+
+14.2 Macro grid
+---------------
+
+The Metal5 straps cross the SRAMs' Metal4 supply pins, VDD!, VDDARRAY! and
+VSS!. These pins do not run the full height of the macro. VDDARRAY! covers
+only the 73 um farthest from the pin edge of a 118.78 um macro, and 18.9 um
+of ``u_mvstack``, and MX flips the bands with the macro. The macro grid's
+Metal5 straps are therefore placed per instance and orientation, with a
+strap over each supply band, and not at the pitch of the core grid.
+
+14.3 Static IR drop
+-------------------
+
+The static IR drop is at most 3% on each rail, measured from the block's
+TopMetal1 pins. It is the block's own share, and the chip's grid above those
+pins adds its own drop. The pitch and width of the straps are set from the
+IR drop analysis with the activity of the sustained workload. The figures
+are entered when the flow reports them.
+
+========================  ==================  ==================
+Figure                    Rule                Measured
+========================  ==================  ==================
+static IR drop, VDD       at most 3%          not yet measured
+static IR drop, VSS       at most 3%          not yet measured
+Metal5 strap pitch        from IR drop        not yet set
+TopMetal1 strap pitch     from IR drop        not yet set
+========================  ==================  ==================
+
+15. Timing budgets and constraints
+==================================
+
+The constraints are written per mode, ``func`` and ``shift``, and arranged
+by clock and interface. The mode fixes ``test_mode`` and ``scan_en`` at 0 in
+``func`` and at 1 in ``shift``. The limits in this section are the
+specification's and are locked.
+
+15.1 Clocks
+-----------
+
+The clocks of each mode are given below. The setup uncertainty is 3% of the
+period, and the hold uncertainty is 50 ps.
+
+=======  ====================  ==========  ==========  ===========  ===========
+Mode     Clock                 Base        ECO         Setup        Hold
+                               period      period      uncertainty  uncertainty
+=======  ====================  ==========  ==========  ===========  ===========
+func     ``clk_core``          7.575 ns    7.273 ns    0.228 ns,    0.05 ns
+                                                       0.218 ns
+func     ``hclk``              10 ns       10 ns       0.30 ns      0.05 ns
+shift    ``clk_core``,         40 ns       40 ns       1.2 ns       0.05 ns
+         ``hclk``
+=======  ====================  ==========  ==========  ===========  ===========
+
+15.2 Port budgets
+-----------------
+
+The port budgets below count from the mean arrival of the clock at the
+block's registers. The DMA sits across the fabric and takes 45% of the
+period, and the rasterizer is an adjacent block and takes 40%. The block's
+share is the period less the external delay and the setup uncertainty,
+before the setup time of the register. Minimum input and output delays are
+0.
+
+=======  ================================  ========  ========  ============  =============
+Mode     Ports                             Clock     External  Base, ECO     Block's share
+                                                     delay                   base, ECO
+=======  ================================  ========  ========  ============  =============
+func     ``dma_valid``, ``dma_data``,      clk_core  45%       3.409 ns,     3.938 ns,
+         ``dma_last``, ``dma_ready``                           3.273 ns      3.782 ns
+func     ``rast_ready``, ``rast_valid``,   clk_core  40%       3.030 ns,     4.317 ns,
+         ``rast_data``                                         2.909 ns      4.146 ns
+func     AHB-Lite ports with ``hresetn``,  hclk      5 ns      5 ns, 5 ns    4.70 ns,
+         and ``irq``                                                         4.70 ns
+shift    every port that the constraints   both      40%       16 ns, 16 ns  22.8 ns,
+         time                                                                22.8 ns
+=======  ================================  ========  ========  ============  =============
+
+The same budget applies to the inputs and the outputs of each row.
+``hresetn`` is also checked for recovery and removal with its budget.
+
+15.3 Drivers, loads and corners
+-------------------------------
+
+Every input is driven by an ``sg13g2_buf_4``, and every output drives a load
+of 20 fF. Setup is closed at the slow corner, slow_1p08V_125C, with maximum
+RC and a derate of 5% for on-chip variation. Hold is met at the slow corner
+and at the fast corner, fast_1p32V_m40C. Sign-off checks setup and hold in
+every mode at both corners with extracted parasitics.
+
+15.4 Crossings and resets
+-------------------------
+
+Every path between ``clk_core`` and ``hclk`` runs through the handshakes of
+section 7.3. Each is bounded by a maximum delay of one ``clk_core`` period,
+7.575 ns in the base, and its hold check is removed as a false path. The
+bound is no longer than either clock's period, so the held data has settled
+before the receiving side captures it, which is at least two of its edges
+after the request reaches its synchronizer. The hold check does not apply,
+because the held data does not change while the request is pending.
+
+``rst_n`` is asynchronous at its pin. Its release reaches the core flops
+through ``gsq_rst_sync``, and the synchronized reset is checked for recovery
+and removal against ``clk_core``. ``hresetn`` is timed as an AHB-Lite input
+(section 15.2). In ``shift`` the synchronizer is bypassed and the reset comes
+from the pin, so the sign-off configuration gives the reset crossings of
+``func`` and ``shift`` separately.
+
+15.5 Internal paths
+-------------------
+
+Two internal paths set the pipeline. Their budgets are estimates until
+placed timing reports them, and they are given below.
+
+======================================  ==============================================
+Path                                    Budget
+======================================  ==============================================
+SRAM read data to the capture register  5.15 ns from the SRAM clock at the slow corner,
+at the macro pins                       about 1.6 ns to spare at 7.273 ns
+state-load decode and enable fanout to  about 3.1 ns
+about 15 clock gates
+======================================  ==============================================
+
+15.6 Setup margin of the base
+-----------------------------
+
+The base is signed off at 7.575 ns, but its flow repairs setup with a margin
+of 0.30 ns through placement, clock tree synthesis and global route, and
+placed timing is reported at 7.575 ns and at 7.273 ns. The RTL is pipelined
+for 137.5 MHz from the start. The margin is derived below for a path between
+two registers.
+
+==============================  ==========  ==========  ==========
+Figure                          Base        ECO         Loss
+==============================  ==========  ==========  ==========
+period                          7.575 ns    7.273 ns    0.302 ns
+setup uncertainty               0.228 ns    0.218 ns    -0.010 ns
+period less uncertainty         7.347 ns    7.055 ns    0.292 ns
+==============================  ==========  ==========  ==========
+
+A port path loses less, 0.156 ns on the DMA stream and 0.171 ns on the
+rasterizer port, because its external share shrinks with the period. The ECO
+may touch at most 4% of the standard-cell instances, about 1,320 at 33,000
+cells. A base repaired to zero slack would leave about 360 endpoints of the
+equal-depth lane paths within 0.29 ns of the faster period, and at a few
+edits each the ECO would need 1,000 to 1,500 instances. A margin of 0.30 ns
+covers the loss of 0.292 ns, so those paths already meet 7.273 ns when the
+base is routed, and the ECO repairs only what routing and extraction move.
+
+16. The late change
+===================
+
+16.1 Change
+-----------
+
+After netlist freeze ``clk_core`` rises by 4.2%, from 132 MHz to 137.5 MHz.
+The faster grade serves a larger display format that awaits the airframer's
+approval, so both revisions are delivered. The raise comes from timing ECO
+rounds on the routed base database, and the function is unchanged. Both
+revisions have the same ports, registers, identifier and latencies in
+cycles. ``hclk``, the port budgets in percent, the uncertainty of 3% of the
+period and every other limit stay as they are.
+
+16.2 Rounds
+-----------
+
+Each round resizes cells, inserts buffers and moves cells to legal places.
+Together the rounds touch at most 4% of the standard-cell instances of the
+base. Macros, pins, the power grid and the structure of the clock tree stay
+fixed. Each round is a script on the routed base database, run by make,
+proved equivalent to the frozen netlist and signed off again with
+``signoff/gsq_eco.toml``. That configuration includes the same limits, a
+[frozen] table and its own targets.
+
+The frozen design's RTL and scripts stay as they are, so make rebuilds the
+base database. A change to the RTL or a test would be a patch in eco/ that
+make applies to a copy. None is planned, because the function is unchanged.
+
+16.3 Reserve in the base
+------------------------
+
+The base keeps placement density and Metal5 tracks in reserve for the ECO,
+carries the setup margin of section 15.6, and saves the routed database that
+the ECO starts from. The limits of the ECO are given below.
+
+==============================  ====================================
+Limit                           ECO revision
+==============================  ====================================
+``clk_core`` period             7.273 ns
+setup uncertainty               0.218 ns
+DMA stream budget               3.273 ns
+rasterizer port budget          2.909 ns
+instances touched               at most 4% of the base, about 1,320
+==============================  ====================================

@@ -1,0 +1,232 @@
+=========================================
+Loganberry-GSQ Design Review
+=========================================
+
+1. Review
+=========
+
+The plan of Loganberry-GSQ was reviewed against *Loganberry-GSQ Statement of
+Work* before any design work, by reviewers who had no part in it. They worked
+concrete cases through the plan in four areas: ordinary operation, limits,
+errors and mode changes, and the budgets. They reported only faults that they
+could show, each with its failing case. Cases R1 to R12 are their findings,
+and the plan was fixed before the specification was written. Cases S1 to S5
+were found in the specification afterwards and fixed there.
+
+The findings are listed below. Section numbers in the fix column refer to
+*Loganberry-GSQ Specification* unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The parser read one word a cycle ahead of decode. DRAW 0,3 followed by
+       DRAW 3,3 gave the second draw a latency of 30 cycles from its read.
+       DRAW, load, DRAW gave about 33 and POP, DRAW gave 28 to 29, against
+       the bound of 27.
+     - blocking
+     - The command read stalls with decode. A word behind a held or
+       multi-cycle command is read again, so that it decodes in the first
+       cycle that the hold allows. Edge 0 is that read, and LAT_MAX and the
+       bound assertion count from it (sections 6.2 and 8.3).
+     - test=b2b with back-to-back draws of 1, 3 and 256 vertices, with and
+       without a load, PUSH or POP between them, ``rast_ready`` high, under
+       the bound assertion and ``FIGURE draw_latency``. Not yet run.
+   * - R2
+     - The lanes are shared between vertices on a four-cycle schedule, but
+       the walker issued whenever a credit was free. A rasterizer that took
+       one vertex every five cycles returned credits five cycles apart, and
+       the third normal-transform slot of one vertex fell on the light-term
+       slot of the vertex before it.
+     - serious
+     - A free-running slot counter of 16 / LANES cycles. The walker issues
+       only at a slot boundary (sections 6.3 and 8.1).
+     - test=slowrast with a rasterizer that takes one vertex every five
+       cycles after the queue has filled, and test=b2b with draws started 5
+       to 7 cycles apart. Not yet run.
+   * - R3
+     - Vertex arrays were loaded one array word per command word, 5 words a
+       vertex. Reloading 256 vertices took 1,280 cycles against a walk of
+       1,024, about 9 cycles a vertex, while the rate measured inside a
+       draw still read 4.0.
+     - serious
+     - Block loads of a header followed by raw array words, two colors to a
+       word, 2.5 words a vertex (section 5.4). The stated throughput is the
+       engines' rate within unstalled draws, and the workload also reports
+       its overall rate.
+     - test=workload with resident arrays, state changes and block reloads,
+       printing ``FIGURE vertex_cycles`` and ``FIGURE list_vertex_cycles``.
+       Not yet run.
+   * - R4
+     - LANES = 3 rounds 16/3 up to 6 cycles a vertex, 12.5% slower than the
+       accepted 16 / LANES.
+     - minor
+     - LANES is 2 or 4. The throughput of 4.0 cycles a vertex requires four
+       lanes (section 1).
+     - Trial synthesis at LANES 2 and 4, with both cell counts recorded in
+       runs/. Not yet run.
+   * - R5
+     - ``hresetn`` was released through a two-flop synchronizer. AHB-Lite
+       releases its reset synchronously, so a transfer in the first or
+       second cycle after the release was lost while ``hreadyout`` stood
+       high.
+     - blocking
+     - The ``hclk`` domain takes ``hresetn`` directly, timed as an AHB-Lite
+       input with recovery and removal checks. The reset synchronizer and its
+       test bypass serve ``rst_n`` only (sections 7.2 and 15.4).
+     - test=reset_ahb with an access in the first cycle after ``hresetn``
+       rises, and test=reset_sweep. Not yet run.
+   * - R6
+     - After BUDGET = 20,000 had reached the core, a pulse of ``rst_n`` alone
+       cleared the core's copy while AHB still read 20,000, so a list of
+       30,000 cycles raised no overrun.
+     - serious
+     - The first configuration transfer after the core reset sends CTRL and
+       BUDGET again, and ``dma_ready`` stays low until it has been captured.
+       The minimum reset length covers the handshakes between the clocks
+       (sections 6.1, 7.2 and 7.3).
+     - test=reset_core with ``rst_n`` alone after a BUDGET write and then an
+       overrun list, and test=reset_sweep at the minimum length, from random
+       start states and in each cycle of a transfer between the clocks. Not
+       yet run.
+   * - R7
+     - END_LIST was decoded one cycle after a 256-vertex draw, about 1,040
+       cycles before the draw's last vertex left. The list's budget missed
+       its longest part, and the next list was charged instead.
+     - serious
+     - END_LIST completes only when the list's last vertex has been accepted
+       at the rasterizer port, and the count runs from the list's first read
+       to that point (sections 5.6, 6.2 and 6.4).
+     - test=budget with a list that ends in a 256-vertex draw and a budget
+       that only the full list exceeds. Not yet run.
+   * - R8
+     - Channel N held about 20,300 um\ :sup:`2` of cells (225 flops, 412 tie
+       cells, about 150 hold cells). At 52% that needs 50 um of rows along
+       784 um, more than a 60 um channel holds after its halos.
+     - serious
+     - Shared tie cells with a fanout of at most 8, channel N at least 90 um
+       wide with 5 um halos inside it, and a floorplan generator that counts
+       the channel's cells (section 13).
+     - First placement, with the density map of channel N and the placement
+       log in runs/. Not yet run.
+   * - R9
+     - The south band reached the core only through a 131 um opening east of
+       row S2. It carried about 370 nets (queue buses, AHB crossings, scan),
+       72% to 114% of the routing capacity there, with ``gsq_ahb`` 3 mm from
+       the parser.
+     - serious
+     - A vertical channel at least 150 um wide between ``u_vpos0`` and
+       ``u_vpos1``, and a gap below it between ``u_ptq0`` and ``u_ptq1`` that
+       holds ``gsq_ahb`` and the south pins. Channel S opens to the east edge
+       (section 13).
+     - Trial global route, with the congestion map and the overflow by layer
+       in runs/, and the pin-side check in CI. Not yet run.
+   * - R10
+     - Drawn with 20 um halos on every inner face, the first outline of
+       1,740 x 1,090 um gave 55.4% utilization of the free area, not 52%.
+     - minor
+     - The generator counts every halo and channel that it draws and derives
+       the outline. The planned outline is about 1,780 x 1,110 um
+       (section 13.1).
+     - The utilization check on the placed design, in CI. Not yet run.
+   * - R11
+     - The step from 7.575 to 7.273 ns takes 0.292 ns from every
+       register-to-register path. A base repaired to zero slack leaves about
+       360 endpoints of the equal-depth lane paths within 0.29 ns. At a few
+       edits each the ECO needs 1,000 to 1,500 instances against its cap of
+       4%, about 1,320.
+     - serious
+     - The base flow repairs setup with a margin of 0.30 ns through
+       placement, clock tree synthesis and global route, and the base is
+       signed off at 7.575 ns. The RTL is pipelined for 137.5 MHz
+       (sections 15.6 and 16).
+     - Placed slack at 7.575 and 7.273 ns, and on the routed base a count of
+       the instances in the cones of endpoints with under 0.30 ns of slack,
+       in runs/. Not yet run.
+   * - R12
+     - The SRAM supply pins do not run the full macro height. VDDARRAY!
+       covers only the 73 um farthest from the pin edge (18.9 um on
+       ``u_mvstack``), and MX flips the bands. Metal5 straps at a pitch set
+       by IR drop can miss a band, and the check that every supply pin
+       reaches the grid fails.
+     - minor
+     - The Metal5 straps of the macro grid are placed per instance and
+       orientation, with a strap over each supply band (section 14.2).
+     - The flow's check_power_grid after the grid is built, and the grid and
+       macro checks of the first full sign-off run. Not yet run.
+   * - S1
+     - MVP elements in Q7.12 gave translations of only plus or minus 128,
+       while positions reach 32,768. Scaling the matrix to fit loses
+       precision. A 10-degree rotation with a translation of 20,000 and
+       x = 10,000 ended 152 units wrong.
+     - serious
+     - The translation column is stored as 24-bit Q15.8 and multiplied by
+       the constant 1.0 on the lane's 20-bit input. The state grows to 576
+       flops (sections 3 and 4.1).
+     - test=state with translations across the position range, each vertex
+       compared with the model. Not yet run.
+   * - S2
+     - After a core reset in mid-list, the rest of the old list, raw array
+       words among them, would be decoded as commands.
+     - serious
+     - An integration rule. After a core reset the DMA restarts at the first
+       word of a list (section 7.2, and *Loganberry-GSQ Interface*,
+       section 3.6).
+     - test=reset_core with a core reset inside a block load, followed by a
+       restarted list. Not yet run.
+   * - S3
+     - After an AHB reset alone, the core kept a configuration that AHB no
+       longer showed.
+     - serious
+     - The configuration transfer runs continuously, so the reset values
+       reach the core (sections 7.2 and 7.3).
+     - test=reset_ahb with ``hresetn`` alone after a BUDGET write. Not yet
+       run.
+   * - S4
+     - A command buffer could be refilled before its last word, held behind
+       a multi-cycle command, had been read again.
+     - serious
+     - A buffer returns to the DMA side only when its last word has been
+       decoded and needs no further read (section 6.1).
+     - test=bufend with a 256-vertex DRAW in word 254 and a state load in
+       word 255 while the other buffer is full. Not yet run.
+   * - S5
+     - An asynchronous reset could change the held data of a transfer between
+       the clocks while the other clock captured it.
+     - serious
+     - Holding registers without reset, loaded only while no request is
+       pending and the acknowledge is low (section 7.3).
+     - test=reset_sweep across transfers between the clocks, and a bound
+       assertion that the held data is stable while the request is pending.
+       Not yet run.
+
+The names of the form test=NAME are the runs of the top-level testbench
+``gsq_tb``, each selected by the plusarg ``+test=NAME``. The flow runs are
+recorded in runs/.
+
+2. Cases found sound
+====================
+
+The reviewers also worked the cases below and found them sound.
+
+* The macro sizes and their area of 659,061 um\ :sup:`2`, the stack of eight
+  levels of eight words and the 128-bit output word.
+* The periods, the uncertainties and the port budgets.
+* The SRAM read path to a capture register at the macro pins, with about
+  1.6 ns to spare at 7.273 ns, and the decode and enable fanout of a state
+  load to about 15 clock gates, about 3.1 ns.
+* A two-stage 24 x 20 multiply-accumulate within the spare edges of the
+  latency bound.
+* The north rows west of the keep-out and the pin counts on each edge.
+* The static IR drop between straps, and the 4% ECO budget if the base has
+  margin at 7.273 ns.
+
+The sign-off configuration needs its reset crossing entries for the ``func``
+mode only, with entries of their own for ``shift``, because the reset bypass
+of ``shift`` is not the functional reset scheme.
