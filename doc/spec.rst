@@ -102,20 +102,20 @@ inserted and stitched in the flow (section 11).
 All signed quantities are two's complement. A format written Qm.f has f
 fraction bits. The formats below set the multiplier widths and the state size.
 
-==================================  ========  =======  ==========================
-Quantity                            Width     Format   Range
-==================================  ========  =======  ==========================
-position x, y, z                    24        Q15.8    -32768 to 32767.996
-normal nx, ny, nz                   16        Q1.14    -2 to 1.99994
-vertex color R, G, B, A             8 each    unsigned 0 to 255
-MVP element, columns 0 to 2 (12)    20        Q7.12    -128 to 127.9998
-MVP translation, column 3 (4)       24        Q15.8    -32768 to 32767.996
-normal-matrix element (9)           16        Q1.14    -2 to 1.99994
-light direction L0, L1, L2          16        Q1.14    -2 to 1.99994
-light color R, G, B                 8 each    unsigned value / 256
-ambient R, G, B                     8 each    unsigned value / 256
-clip x, y, z, w                     24        Q15.8    saturated
-==================================  ========  =======  ==========================
+==================================  ========  ========  ==========================
+Quantity                            Width     Format    Range
+==================================  ========  ========  ==========================
+position x, y, z                    24        Q15.8     -32768 to 32767.996
+normal nx, ny, nz                   16        Q1.14     -2 to 1.99994
+vertex color R, G, B, A             8 each    unsigned  0 to 255
+MVP element, columns 0 to 2 (12)    20        Q7.12     -128 to 127.9998
+MVP translation, column 3 (4)       24        Q15.8     -32768 to 32767.996
+normal-matrix element (9)           16        Q1.14     -2 to 1.99994
+light direction L0, L1, L2          16        Q1.14     -2 to 1.99994
+light color R, G, B                 8 each    unsigned  value / 256
+ambient R, G, B                     8 each    unsigned  value / 256
+clip x, y, z, w                     24        Q15.8     saturated
+==================================  ========  ========  ==========================
 
 The translation column is stored at the width and scale of a position, so
 that a translation over the whole position range can be loaded without
