@@ -342,10 +342,12 @@ A command that completes at its decode edge is followed by the next word at
 the next edge.
 
 A command that is held, or that takes several cycles, keeps the word behind
-it from decoding. The address of that word is sampled again at every edge of
-the hold, so that the word is decoded in the first cycle that the hold
-allows. The edge 0 of a word is the last sampling of its address before its
-decode. The latency of a draw and the cycle count of a list count from that
+it from decoding. While a command waits for its completion rule, its own
+address is sampled again at every edge, and while a command takes several
+cycles, the address of the word behind it is. A word is therefore always
+decoded from a read two edges before its decode edge, and decodes in the
+first cycle that the hold allows. The edge 0 of a word is its decode edge
+minus 2. The latency of a draw and the cycle count of a list count from that
 edge.
 
 The table below gives, for each command, when it completes.
