@@ -30,12 +30,25 @@
   ],
   "bench": {
     "top": "gsq_tb",
-    "files": ["tb/gsq_tb.sv"],
+    "files": ["tb/gsq_ahb_sva.sv", "tb/gsq_stream_sva.sv", "tb/gsq_latency_sva.sv", "tb/gsq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=b2b",
+      "+test=fifth",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=state",
+      "+test=budget",
+      "+test=bufend",
+      "+test=reset_core +seed=3",
+      "+test=reset_ahb +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=reset_sweep +seed=6"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gsq_model.py",
