@@ -327,6 +327,15 @@ the same alternating order.
 A buffer returns to the DMA side only when the parser has decoded its last
 word and that word needs no further read. Only then can it be refilled, so a
 word at the end of a buffer that is held and read again is never overwritten.
+The parser releases a buffer at the decode edge at which the buffer's last
+word completes.
+
+``dma_ready`` is a register. The buffer and address of a word are fixed when
+it is accepted, and ``dma_ready`` is set for the next cycle when the buffer
+that the next word would go to belongs to the DMA side after the edge. The
+word after the one that hands a buffer over is therefore accepted at the next
+edge when the other buffer is free, and a buffer released at edge r takes its
+first word at edge r + 1 at the earliest.
 
 ``dma_ready`` is low during a core reset, until the core has received its
 configuration after the reset (section 7.3), while CTRL.ENABLE is 0, and while
@@ -376,8 +385,16 @@ END_LIST                       the walker has no vertex left and every issued
 =============================  ==============================================
 
 The wait of 16 edges lets the last vertex of a draw pass engine cycle 13, the
-last cycle that reads the state (section 8.3). A PUSH or POP that fails its
-depth check completes at the decode edge that its wait allows.
+last cycle that reads the state (section 8.3). At two lanes the wait is 32
+edges, three edges past engine cycle 29, the last cycle that reads the state
+at two lanes (section 8.5). A PUSH or POP that fails its depth check completes
+at the decode edge that its wait allows. A load with an index out of its
+range waits in the same way as a load and raises ERR_INDEX at its decode edge.
+
+The walker and the vertices in flight are taken as they stand at the start of
+the decode cycle, for END_LIST as for DRAW. END_LIST therefore completes one
+edge after the edge at which its list's last vertex is accepted at the
+rasterizer port.
 
 6.3 Walker, slots and credits
 -----------------------------
@@ -405,7 +422,12 @@ at 2\ :sup:`32` - 1.
 
 When BUDGET is not 0 and the running count of a list exceeds BUDGET, the
 OVERRUN event is raised once for that list. The core compares against the
-BUDGET value that it holds in the cycle of the comparison.
+BUDGET value that it holds in the cycle of the comparison. The running count
+is compared in every cycle of the list, including the decode cycle of its
+END_LIST, in which it equals the list's count.
+
+BUSY is high from the decode edge of a list's first word until the decode
+edge of its END_LIST.
 
 6.5 Draw latency
 ----------------
@@ -415,6 +437,16 @@ which its first vertex is loaded into the output buffer, so that
 ``rast_valid`` is high for it. LAT_MAX holds the largest latency since the
 last core reset over the draws for which ``rast_ready`` was high at every edge
 of that interval. The counter saturates at 65535.
+
+The core tracks up to eight draws at a time, each from its decode edge until
+its first vertex is loaded into the output buffer, and drops them all at an
+edge at which ``rast_ready`` is low. Vertices reach the output buffer in issue
+order, so the first vertex of a draw is recognized by its place in that
+order. A draw decoded while eight draws are tracked is not measured. Because
+a draw decodes only after the previous draw's last vertex has been issued,
+the ninth draw decodes at least 30 edges after the first, and the oldest
+tracked draw then already has a latency of at least 32, above the bound of
+27.
 
 7. Clocks, resets and crossings
 ===============================
@@ -481,6 +513,11 @@ reset, so a reset of the sending side never changes data that the receiving
 side may be capturing. The receiving side captures the held data in the
 cycle after its synchronizer shows the request high. Every request and
 acknowledge crosses through a ``gsq_sync`` of two flops.
+
+The configuration holding register takes CTRL and BUDGET as they stand after
+the edge at which it is loaded, so a write that completes at that edge goes
+with the transfer. The status holding register takes the events raised up to
+and including the cycle in which it is loaded.
 
 A write to CTRL or BUDGET reaches the core within 10 cycles of ``hclk`` and 10
 cycles of ``clk_core``. After a core reset, the core counts as configured,
@@ -634,15 +671,21 @@ The unit boundaries are fixed so that the units can be built and tested
 apart. Signals are named from the driving unit, and all are on ``clk_core``
 unless stated.
 
+Every ``clk_core`` unit has the clock port ``clk`` and the reset port
+``reset_n``, which carries the synchronized core reset, and a unit with clock
+gates also has ``scan_en``. ``gsq_ahb`` has ``hclk``, ``hresetn``,
+``clk_core`` and ``core_reset_n``.
+
 12.1 Command buffers
 --------------------
 
 ``gsq_parser`` drives ``command_read``, ``command_buffer`` and
 ``command_address[7:0]``, sampled by the selected buffer at the end of the
 cycle, and ``buffer_release[1:0]``, a one-cycle pulse for each buffer that it
-returns. ``gsq_dma_in`` drives ``command_word[63:0]``, the capture register at
-the buffers' pins, loaded one edge after the read, ``buffer_ready[1:0]``,
-high from hand-over to release, and ``buffer_count0[8:0]`` and
+returns, high in the cycle in which the buffer's last word completes.
+``gsq_dma_in`` drives ``command_word[63:0]``, the capture register at the
+buffers' pins, loaded one edge after the read, ``buffer_ready[1:0]``, high
+from hand-over to release, and ``buffer_count0[8:0]`` and
 ``buffer_count1[8:0]``, the number of words in each handed-over buffer.
 
 12.2 State
@@ -666,7 +709,9 @@ shift the captured stack word in at the top of F). ``gsq_state`` drives
 ``array_write_data[63:0]``, ``issue_valid`` and ``issue_index[7:0]``, each
 sampled by the arrays at the end of the cycle, and ``slot_phase``, the slot
 phase of the current cycle, which is 0 in the cycle that follows a slot
-boundary. ``gsq_varray`` drives ``vertex_valid``, high in engine cycle 0,
+boundary. ``slot_phase`` has $clog2(16 / LANES) bits, 2 at four lanes and 3 at
+two. A color for ``u_vcol`` is carried in bits 31:0 of ``array_write_data``.
+``gsq_varray`` drives ``vertex_valid``, high in engine cycle 0,
 ``vertex_position[71:0]`` (x lowest), ``vertex_normal[47:0]`` (nx lowest) and
 ``vertex_color[31:0]``, held until the next vertex. ``gsq_xform`` drives
 ``clip_valid`` and ``clip_data[95:0]``, and ``gsq_light`` drives
@@ -683,7 +728,9 @@ the port. ``gsq_ahb`` drives ``core_enable``, ``core_budget[31:0]`` and
 ``core_configured`` in the ``clk_core`` domain, and takes
 ``event_list_done``, ``event_overrun``, ``event_error[3:0]`` (opcode, index,
 overflow, underflow), ``core_busy``, ``list_cycles[31:0]`` and
-``latency_max[15:0]`` from the core.
+``latency_max[15:0]`` from the core. ``gsq_dma_in`` takes ``core_enable`` and
+``core_configured``. ``gsq_parser`` takes ``core_budget``, ``rast_valid``,
+``rast_ready`` and ``vertex_presented``.
 
 13. Floorplan
 =============
