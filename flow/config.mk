@@ -1,0 +1,102 @@
+# ==============================================================================
+# config.mk
+# ORFS settings for gsq_top by flow stage
+# ==============================================================================
+
+export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME      = gsq_top
+export DESIGN_NICKNAME  = gsq
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_ROOT    := $(PROJECT_ROOT)/flow
+PLAN_DIR     ?= $(WORK_HOME)/plan/$(FLOW_VARIANT)
+export PLAN_DIR
+export FLOW_ROOT
+
+# ==============================================================================
+# Libraries
+# ==============================================================================
+
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+               RM_IHPSG13_1P_64x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where every limit is judged
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+ifeq ($(origin RTL_FILES),undefined)
+  RTL_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+endif
+LANES ?= 4
+
+export VERILOG_FILES      = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE           = $(FLOW_ROOT)/constraints/gsq_func.sdc
+
+# The stages after synthesis unset SDC_FILE; hooks that read the SDC again use this
+export GSQ_SDC            = $(SDC_FILE)
+
+# The RTL is pipelined for 137.5 MHz, so ABC maps for that period
+export ABC_CLOCK_PERIOD_IN_PS = 7273
+
+# The stock speed script gives slow logic on this kit; the area script maps for delay
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+-include $(PLAN_DIR)/floorplan.mk
+
+export MAKE_TRACKS         = $(FLOW_ROOT)/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_ROOT)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/blockages.tcl
+export TAPCELL_TCL         = $(FLOW_ROOT)/rows.tcl
+export PDN_TCL             = $(FLOW_ROOT)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_ROOT)/pdn_check.tcl
+
+# Ties are shared by the macro placement script, eight loads at most
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_ROOT)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
+export POST_RESIZE_TCL       = $(FLOW_ROOT)/place_repair.tcl
+
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+export PLACE_DENSITY          ?= 0.60
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+
+# Repair margins: setup keeps the 0.30 ns that the 137.5 MHz revision needs.
+# The stock placement stage drops SETUP_SLACK_MARGIN, so its hook reads a copy.
+export GSQ_SETUP_MARGIN   = 0.30
+export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN  = 0.05
+export TNS_END_PERCENT    = 100
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
