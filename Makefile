@@ -63,12 +63,13 @@ place: global-place
 place-timing:
 	$(call ORFS_RUN,flow/report_placed.tcl,3_7_place_timing)
 
+.PHONY: place-maps
+place-maps:
+	$(call ORFS_RUN,flow/place_maps.py,3_8_place_maps)
+
 .PHONY: snapshot
 snapshot:
-	$(ORFS) $(RESULTS)/3_place.odb.def
-	klayout -zz -r flow/snapshot.py -rd layout_file=$(RESULTS)/3_place.odb.def \
-	    -rd lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
-	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(REPORTS)/3_place.png -rd width=1000
+	$(call ORFS_RUN,flow/snapshot.py,3_9_snapshot)
 
 # ==============================================================================
 # Continuous integration
