@@ -536,18 +536,34 @@ accumulator, or loads the accumulator with it at the first product of a sum.
 The transform lanes multiply a 24-bit by a 20-bit operand, and the lighting
 lanes a 16-bit by a 16-bit operand.
 
+The first stage is a radix-4 Booth multiplier that registers the product in
+carry-save form, as a sum and a carry vector at the width of the accumulator,
+so that no carry propagates in that stage. The second stage adds both vectors
+to the accumulator. At the first product of a sum it adds them to the rounding
+constant of that sum instead, 2048 in the transform and 8192 in the lighting,
+so the rounding stage that follows needs no adder. The accumulator is 46 bits
+wide in the transform and 34 bits in the lighting.
+
 Each vertex enters the engines at its distribution registers, two edges after
 its issue edge. Engine cycle 0 of a vertex is the cycle that follows, and
 engine cycle c has the slot phase c modulo 16 / LANES. The engines never
 stall, and every (lane, phase) pair serves exactly one operation of a vertex,
 so vertices that enter at successive slot boundaries never collide.
 
+Engine cycle 0 falls two cycles after the slot boundary, so the engines take
+their phase as ``slot_phase`` minus 2, modulo 16 / LANES. The phase is held
+one-hot in a register on the ungated clock. The rest of each engine runs on
+its own clock gate, which is enabled from engine cycle 0 of a vertex until
+the cycle in which the vertex's result leaves the engine.
+
 8.2 Slot schedule at four lanes
 -------------------------------
 
 The transform lane r computes row r of the MVP over phases 0 to 3, with the
 operands (x, m[r][0]), (y, m[r][1]), (z, m[r][2]) and (t[r], 4096), in engine
-cycles 0 to 3.
+cycles 0 to 3. The row sums are rounded and saturated into a register in each
+lane at I + 8. Two delay registers, loaded in phase 1 as that register is,
+carry the clip coordinates to the output cycle.
 
 The lighting lanes follow the schedule below. Engine cycles are given for a
 vertex that enters at engine cycle 0.
@@ -597,6 +613,65 @@ computes rows l and l + 2 in phases 0 to 3 and 4 to 7. The lighting schedule
 and the resulting latency at two lanes are given in section 8.5. The bound of
 27 cycles applies at four lanes only.
 
+8.5 Slot schedule and pipeline at two lanes
+-------------------------------------------
+
+The transform lane l computes row l over phases 0 to 3 and row l + 2 over
+phases 4 to 7, with the operands of section 8.2, in engine cycles 0 to 7. The
+rows are rounded and saturated into two registers in each lane, at I + 8 for
+row l and at I + 12 for row l + 2, and one delay register loaded at I + 16
+carries all four clip coordinates to the output cycle.
+
+The lighting lanes follow the schedule below. Engine cycles are given for a
+vertex that enters at engine cycle 0.
+
+======  =========  ===============  =======================================
+Lane    Phase      Engine cycle     Operation
+======  =========  ===============  =======================================
+0       0..2       0, 1, 2          s_0, column = phase
+0       3..5       3, 4, 5          s_1, column = phase - 3
+1       1..3       1, 2, 3          s_2, column = phase - 1
+1       6, 7, 0    6, 7, 8          dot, terms 0, 2 and 1
+1       4          12               d * light_R
+1       5          13               d * light_G
+0       6          14               d * light_B
+0       7          none             idle
+======  =========  ===============  =======================================
+
+The dot product takes its term 1 last, because n_1 is the last transformed
+normal component to be ready.
+
+The schedule of one vertex, with edges counted from its issue edge I, is given
+below.
+
+=========  ===================================================================
+Edge       Step
+=========  ===================================================================
+I          address sampled by ``u_vpos0``, ``u_vpos1`` and ``u_vcol``
+I + 1      entry captured at the arrays' pins
+I + 2      distribution registers, engine cycle 0 follows
+I + 3..11  transform products and sums
+I + 7      n_0 rounded and saturated
+I + 8      n_2 rounded and saturated, clip x and y rounded and saturated
+I + 10     n_1 rounded and saturated
+I + 12     clip z and w rounded and saturated
+I + 13     d rounded and clamped
+I + 17     i_R (ambient read in engine cycle 14)
+I + 18     i_G (ambient read in engine cycle 15)
+I + 19     i_B (ambient read in engine cycle 16)
+I + 20     out_c, the color stage, and the transform result aligned with it
+I + 21     output assembly register
+I + 22     output buffer, ``rast_valid`` high
+=========  ===================================================================
+
+The engines read the MVP in engine cycles 0 to 7, the normal matrix in 0 to
+5, the light direction in 6 to 8, the light color in 12 to 14 and the ambient
+color in 14 to 16. Engine cycle 16 is the last cycle that reads the state, so
+a state load that decodes 19 or more edges after the issue edge of the last
+vertex cannot reach that vertex. The latency of a draw at two lanes is
+3 + w + 22 = 25 + w edges, where w (0 to 7) is the wait for a slot boundary
+after the decode edge.
+
 9. Output queue and rasterizer port
 ===================================
 
@@ -608,6 +683,21 @@ order into the output buffer as the rasterizer accepts vertices. A write and
 a read of the queue never fall in the same cycle, because the memories are
 single-ported. When both are wanted, the write goes first and the read waits
 one cycle.
+
+In the cycle after the assembly edge, the assembled vertex is written to the
+queue memory at the write pointer in every case. The write pointer advances
+only when the vertex does not go straight to the output buffer, so the
+controls of the memories come from registers alone and ``rast_ready`` does not
+reach them. A vertex that goes straight through is in the output buffer one
+edge after the assembly edge.
+
+A read starts in a cycle in which the queue memory holds a vertex, no write is
+wanted, and at most one vertex stands between the memory and the port,
+counting a read in flight, the capture register at the memories' pins and the
+output buffer. The read data is captured at the pins one edge after the read
+and moves to the output buffer when that buffer is empty or is being accepted
+at the same edge. The queue therefore drains at up to one vertex every two
+cycles, twice the rate of the engines at four lanes.
 
 ``rast_valid`` and ``rast_data`` come from the output buffer register. Once
 ``rast_valid`` is high, it stays high and ``rast_data`` stays unchanged until
