@@ -11,6 +11,7 @@
     "rtl/gsq_parser.sv",
     "rtl/gsq_state.sv",
     "rtl/gsq_varray.sv",
+    "rtl/gsq_multiplier.sv",
     "rtl/gsq_xform_lane.sv",
     "rtl/gsq_xform.sv",
     "rtl/gsq_light_lane.sv",
@@ -21,18 +22,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.575, "target_ns": 7.575},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.575,
+      "target_ns": 7.575
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "gsq_tb",
-    "files": ["tb/gsq_ahb_sva.sv", "tb/gsq_stream_sva.sv", "tb/gsq_latency_sva.sv", "tb/gsq_tb.sv"],
+    "files": [
+      "tb/gsq_ahb_sva.sv",
+      "tb/gsq_stream_sva.sv",
+      "tb/gsq_latency_sva.sv",
+      "tb/gsq_parser_sva.sv",
+      "tb/gsq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -58,7 +83,15 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/gsq_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/gsq_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
