@@ -1,7 +1,22 @@
 # ==============================================================================
 # pdn_check.tcl
-# Power grid connectivity of macros and rails
+# Supply pins on TopMetal1 and grid connectivity
 # ==============================================================================
+
+# pdngen also makes pins of the Metal1 rails and Metal5 straps that end on the
+# die edge. The block's supply pins are the TopMetal1 straps alone, so the
+# others are removed.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                odb::dbBPin_destroy $bpin
+                break
+            }
+        }
+    }
+}
 
 foreach net {VDD VSS} {
     check_power_grid -floorplanning -net $net -error_file $::env(REPORTS_DIR)/2_pdn_$net.rpt

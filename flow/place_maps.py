@@ -12,7 +12,7 @@ import zlib
 from openroad import Design, Tech
 
 BIN = 20.0
-PIXELS_PER_BIN = 4
+PIXELS_PER_BIN = 6
 
 
 def write_png(path, pixels):
@@ -86,9 +86,11 @@ def main():
         if master.isBlock() or master.isFiller():
             continue
         box = inst.getBBox()
-        column = min(columns - 1, int((box.xMin() + box.xMax()) / 2 / dbu / BIN))
-        line = min(lines - 1, int((box.yMin() + box.yMax()) / 2 / dbu / BIN))
-        cells_area[line][column] += master.getWidth() * master.getHeight() / dbu / dbu
+        x1, y1, x2, y2 = box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu
+        for line in range(int(y1 / BIN), min(lines, int(y2 / BIN) + 1)):
+            for column in range(int(x1 / BIN), min(columns, int(x2 / BIN) + 1)):
+                cells_area[line][column] += overlap(x1, x2, column * BIN, (column + 1) * BIN) \
+                    * overlap(y1, y2, line * BIN, (line + 1) * BIN)
     density = [[cells_area[line][column] / rows_area[line][column] if rows_area[line][column] > 1.0 else None
                 for column in range(columns)] for line in range(lines)]
     image(density, os.path.join(reports, "3_density.png"))
