@@ -359,6 +359,13 @@ first cycle that the hold allows. The edge 0 of a word is its decode edge
 minus 2. The latency of a draw and the cycle count of a list count from that
 edge.
 
+A waiting command reads the word behind it, in place of its own, in the
+cycle before the first cycle in which its completion rule can hold, which
+the walker, the state wait and the vertices in flight of the next cycle
+show. A command that completes in the cycle after its first decode cycle has
+no read of its own between the two, because the word behind it was read
+before the command was decoded. Its edge 0 is still its decode edge minus 2.
+
 The table below gives, for each command, when it completes.
 
 =============================  ==============================================
@@ -385,8 +392,8 @@ END_LIST                       the walker has no vertex left and every issued
 =============================  ==============================================
 
 The wait of 16 edges lets the last vertex of a draw pass engine cycle 13, the
-last cycle that reads the state (section 8.3). At two lanes the wait is 32
-edges, three edges past engine cycle 29, the last cycle that reads the state
+last cycle that reads the state (section 8.3). At two lanes the wait is 19
+edges, three edges past engine cycle 16, the last cycle that reads the state
 at two lanes (section 8.5). A PUSH or POP that fails its depth check completes
 at the decode edge that its wait allows. A load with an index out of its
 range waits in the same way as a load and raises ERR_INDEX at its decode edge.

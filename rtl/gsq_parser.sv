@@ -58,7 +58,7 @@ module gsq_parser #(
 
     // A load waits until the last vertex issued has passed the engine cycle
     // that reads the ambient color, the last state read of the schedule.
-    localparam int LAST_STATE_READ = (LANES == 4) ? 13 : 29;
+    localparam int LAST_STATE_READ = (LANES == 4) ? 13 : 16;
     localparam int STATE_WAIT      = LAST_STATE_READ + 3;
     localparam int WAIT_BITS       = $clog2(STATE_WAIT);
 
@@ -117,6 +117,10 @@ module gsq_parser #(
     logic [63:0]            held_word;
     logic                   decode_last;
     logic                   decode_buffer;
+    logic [7:0]             decode_address;
+    logic                   waiting;
+    logic                   ready_next_cycle;
+    logic                   read_own;
     logic [1:0]             consumed;
     logic [1:0]             buffer_usable;
     logic                   usable_current;
@@ -207,6 +211,8 @@ module gsq_parser #(
     logic                                    track_push;
     logic                                    track_pop;
     logic [15:0]                             head_age;
+    logic                                    record_valid;
+    logic [15:0]                             record_age;
 
     // =========================================================================
     // Command read
@@ -224,14 +230,29 @@ module gsq_parser #(
     // The fetched word moves into decode at this edge
     assign take_fetch = advance & fetch_valid;
 
-    // Read the word after the fetched one when it moves on, else read the
-    // word behind decode again. Both candidates are prepared from registers,
-    // so completion only selects between them.
-    assign usable_current  = buffer_usable[read_buffer];
-    assign usable_next     = buffer_usable[read_next_buffer];
-    assign command_buffer  = take_fetch ? read_next_buffer : read_buffer;
-    assign command_address = take_fetch ? read_next_address : read_address;
-    assign command_read    = take_fetch ? usable_next : usable_current;
+    // Read the word after the fetched one when it moves on. A command that
+    // waits for its completion rule reads its own word again, until the
+    // cycle before it can complete, and a command that takes several cycles
+    // reads the word behind it. The candidates come from registers, so
+    // completion and the wait only select between them.
+    assign usable_current = buffer_usable[read_buffer];
+    assign usable_next    = buffer_usable[read_next_buffer];
+
+    always_comb begin
+        if (take_fetch) begin
+            command_buffer  = read_next_buffer;
+            command_address = read_next_address;
+            command_read    = usable_next;
+        end else if (read_own) begin
+            command_buffer  = decode_buffer;
+            command_address = decode_address;
+            command_read    = buffer_ready[decode_buffer];
+        end else begin
+            command_buffer  = read_buffer;
+            command_address = read_address;
+            command_read    = usable_current;
+        end
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -248,18 +269,20 @@ module gsq_parser #(
             fetch_valid <= 1'b0;
             word_valid  <= 1'b0;
         end else begin
-            fetch_valid <= command_read;
+            fetch_valid <= command_read & ~read_own;
             word_valid  <= fetch_valid;
         end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            decode_last   <= 1'b0;
-            decode_buffer <= 1'b0;
+            decode_last    <= 1'b0;
+            decode_buffer  <= 1'b0;
+            decode_address <= 8'd0;
         end else if (take_fetch) begin
-            decode_last   <= read_last;
-            decode_buffer <= read_buffer;
+            decode_last    <= read_last;
+            decode_buffer  <= read_buffer;
+            decode_address <= read_address;
         end
     end
 
@@ -382,6 +405,23 @@ module gsq_parser #(
                     | (command_valid & (is_nop | is_unknown));
 
     assign advance = ~decode_valid | complete;
+
+    // Waits and their end
+    // A waiting command has not completed, so the wait terms exclude
+    // completion without depending on it. The next-cycle terms may claim a
+    // completion that does not come, which only reads the word behind early,
+    // and never miss one.
+    assign waiting = (command_valid & (is_draw | is_vload_pos | is_vload_col) & walker_busy)
+                   | (command_valid & (is_load | is_push | is_pop) & ~load_allowed)
+                   | (command_valid & is_end_list & ~drained);
+
+    assign ready_next_cycle = ((is_draw | is_vload_pos | is_vload_col)
+                               & (~walker_busy | (issue_valid & (walker_left == 9'd1))))
+                            | ((is_load | is_push | is_pop)
+                               & ~walker_busy & (state_wait <= WAIT_BITS'(1)))
+                            | (is_end_list & ~walker_busy & (in_flight <= 9'd1));
+
+    assign read_own = waiting & ~ready_next_cycle;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -561,10 +601,10 @@ module gsq_parser #(
         if (!reset_n) begin
             list_count <= 32'd0;
         end else if (list_running) begin
-            if (list_count_now == 32'hFFFF_FFFF) begin
-                list_count <= list_count_now;
-            end else begin
-                list_count <= list_count_now + 32'd1;
+            if (list_fresh) begin
+                list_count <= 32'd3;
+            end else if (list_count != 32'hFFFF_FFFF) begin
+                list_count <= list_count + 32'd1;
             end
         end
     end
@@ -683,11 +723,24 @@ module gsq_parser #(
         end
     end
 
+    // The finished latency is registered before the compare
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            record_valid <= 1'b0;
+            record_age   <= 16'd0;
+        end else begin
+            record_valid <= track_pop;
+            if (track_pop) begin
+                record_age <= head_age;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             latency_max <= 16'd0;
-        end else if (track_pop & (head_age > latency_max)) begin
-            latency_max <= head_age;
+        end else if (record_valid & (record_age > latency_max)) begin
+            latency_max <= record_age;
         end
     end
 
