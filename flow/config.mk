@@ -83,6 +83,7 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_ROOT)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_ROOT)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
 
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

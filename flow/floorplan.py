@@ -241,6 +241,10 @@ def layout(height, sizes, site, row):
         blocked[name] = [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]
     keepout_box = [round(width - keepout, 3), round(height - keepout, 3), width, round(height, 3)]
 
+    # The rail on the row edge under the keep-out runs half inside its Metal1
+    # blockage and is dropped by the grid, so that row takes no cells either
+    keepout_cells = [keepout_box[0], round(snap_down(height - keepout, row) - row, 3), width, round(height, 3)]
+
     # Pin spans
     spans = {
         "channel_n": [round(places["u_cmdbuf1"]["y"] + places["u_cmdbuf1"]["h"] + PIN_MARGIN / 2, 3),
@@ -263,14 +267,19 @@ def layout(height, sizes, site, row):
     if core_top - core_bottom < 10 * row:
         problems.append("core band under ten rows")
     return {
-        "width": width, "height": height, "keepout": keepout_box, "places": places,
+        "width": width, "height": height, "keepout": keepout_box, "keepout_cells": keepout_cells,
+        "places": places,
         "halos": halos, "blocked": blocked, "spans": spans, "problems": problems,
         "core_band": [round(core_bottom, 3), round(core_top, 3)],
     }
 
 
+def previous_problems(height, sizes, site, row):
+    return bool(layout(round(height - row, 3), sizes, site, row)["problems"])
+
+
 def free_area(plan, row):
-    rectangles = list(plan["blocked"].values()) + [plan["keepout"]]
+    rectangles = list(plan["blocked"].values()) + [plan["keepout_cells"]]
     area = 0.0
     rows = int(round(plan["height"] / row))
     for index in range(rows):
@@ -325,7 +334,7 @@ def write_blockages_tcl(path, plan):
         lines.append(f"create_blockage -region {region(box)}")
     lines.append("")
     lines.append("# Keep-out")
-    lines.append(f"create_blockage -region {region(plan['keepout'])}")
+    lines.append(f"create_blockage -region {region(plan['keepout_cells'])}")
     for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
         lines.append(f"create_obstruction -region {region(plan['keepout'])} -layer {layer}")
     lines.append("")
@@ -391,6 +400,7 @@ def main():
 
     # Smallest outline on the row grid whose free area holds the cells at 52%
     best = None
+    limit = "utilization"
     for rows in range(40, 1400):
         height = round(rows * row_height, 3)
         plan = layout(height, sizes, site_width, row_height)
@@ -399,6 +409,8 @@ def main():
         area = free_area(plan, row_height)
         if area < target:
             continue
+        if previous_problems(height, sizes, site_width, row_height):
+            limit = "macro rows"
         previous = layout(round(height - row_height, 3), sizes, site_width, row_height)
         if not previous["problems"]:
             previous_area = free_area(previous, row_height)
@@ -410,6 +422,7 @@ def main():
         fail("no outline satisfies the floorplan rules")
     plan, area = best
 
+    plan["outline_limit"] = limit
     plan["free_area_um2"] = round(area, 1)
     plan["cells"] = cells
     plan["utilization"] = round(cells["cell_area_um2"] / area, 4)
@@ -438,7 +451,7 @@ def main():
 
     print(f"outline {plan['width']:.2f} x {plan['height']:.2f} um, aspect {plan['aspect']}")
     print(f"cells {cells['cell_area_um2']:.0f} um2, free {area:.0f} um2, "
-          f"utilization {100 * plan['utilization']:.1f}%")
+          f"utilization {100 * plan['utilization']:.1f}%, outline set by {limit}")
 
 
 main()

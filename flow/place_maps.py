@@ -120,7 +120,7 @@ def main():
 
     # Trial global route with the flow's layers and adjustments
     design.evalTclString("source $::env(FASTROUTE_TCL)")
-    design.evalTclString("global_route -allow_congestion")
+    design.evalTclString("global_route -allow_congestion -verbose")
     with open(os.environ["FASTROUTE_TCL"]) as handle:
         adjustments = dict(re.findall(r"set_global_routing_layer_adjustment\s+(\w+)\s+([\d.]+)", handle.read()))
     grid = block.getGCellGrid()

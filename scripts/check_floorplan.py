@@ -29,7 +29,7 @@ CHAINS = 8
 CORE_CHAINS = range(0, 7)
 HCLK_CHAIN = 7
 
-# Buffers that the placer's repair adds are counted apart from the netlist
+# Buffers that the placer's repair adds are reported apart from the netlist
 REPAIR_BUFFER = re.compile(r"^(place|rebuffer|split|wire|max_length|max_cap|fanout|clone|hold)\d+$")
 REPAIR_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
@@ -111,14 +111,14 @@ def check_utilization(checker, block, plan, dbu):
             repair += area
         else:
             netlist += area
-    utilization = 100.0 * netlist / rows if rows else 0.0
+    utilization = 100.0 * (netlist + repair) / rows if rows else 0.0
     checker.result("free area", rows > 0 and abs(rows - plan["free_area_um2"]) <= 0.005 * plan["free_area_um2"],
                    f"{rows:.0f} um2 of rows, plan {plan['free_area_um2']:.0f} um2")
     checker.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"{utilization:.1f}% of the free area ({netlist:.0f} um2 of netlist cells), "
+                   f"{utilization:.1f}% of the free area ({netlist + repair:.0f} um2 of placed cells), "
                    f"target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
-    print(f"INFO  {'repair buffers':<24} {repair:.0f} um2 more, {100.0 * (netlist + repair) / rows:.1f}% "
-          f"of the free area with them")
+    print(f"INFO  {'netlist cells':<24} {netlist:.0f} um2, {100.0 * netlist / rows:.1f}% of the free area; "
+          f"{repair:.0f} um2 of repair buffers; outline set by {plan.get('outline_limit', 'utilization')}")
 
 
 # ------------------------------------------------------------------------------
@@ -247,6 +247,7 @@ def check_pins(checker, block, plan, die, dbu):
             span_of_port[port] = (group["edge"], group["span"])
     wrong = []
     counts = {}
+    north = 0
     layers = set()
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -270,6 +271,8 @@ def check_pins(checker, block, plan, die, dbu):
             wrong.append(f"{name} not placed")
             continue
         edges = edge_of(shapes[0], die)
+        if "north" in edges:
+            north += 1
         if edges != [targets[0]]:
             wrong.append(f"{name} on {edges or 'no edge'}, wants {targets[0]}")
             continue
@@ -282,7 +285,7 @@ def check_pins(checker, block, plan, die, dbu):
                 wrong.append(f"{name} at {along / dbu:.2f} um, outside {low} to {high}")
     summary = ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items()))
     checker.result("pin sides", not wrong, f"{summary}; {wrong[:4]}")
-    checker.result("pin north", counts.get("north", 0) == 0, "no pin on the north edge")
+    checker.result("pin north", north == 0, f"{north} pins on the north edge")
     checker.result("pin layers", layers <= set(SIGNAL_LAYERS), f"{sorted(layers)}")
 
 

@@ -67,17 +67,6 @@ set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $rast_output
 set_output_delay {*}$core_outside -min 0.0 $rast_outputs
 
 # ==============================================================================
-# clk_core: scan chains 0 to 6
-# ==============================================================================
-
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
-set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-
-# ==============================================================================
 # hclk: AHB-Lite slave and interrupt
 # ==============================================================================
 
@@ -91,38 +80,65 @@ set_output_delay {*}$hclk_outside -max 5.0 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
 # ==============================================================================
-# hclk: scan chain 7
+# Scan chains: 0 to 6 on clk_core, 7 on hclk
 # ==============================================================================
 
-set_input_delay  {*}$hclk_outside -max [expr {0.40 * $hclk_period}] [get_ports {scan_in[7]}]
-set_input_delay  {*}$hclk_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$hclk_outside -max [expr {0.40 * $hclk_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[7]}]
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set hclk_scan_input   [get_ports {scan_in[7]}]
+set hclk_scan_output  [get_ports {scan_out[7]}]
+
+# The flow gives the scan ports the budget of the shift mode, so that the
+# first and last flops of each chain are repaired for it. In this mode at
+# sign-off they carry no data and are bounded like asynchronous ports.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
+    set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
+    set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_outputs
+    set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+    set_input_delay  {*}$hclk_outside -max [expr {0.40 * $hclk_period}] $hclk_scan_input
+    set_input_delay  {*}$hclk_outside -min 0.0 $hclk_scan_input
+    set_output_delay {*}$hclk_outside -max [expr {0.40 * $hclk_period}] $hclk_scan_output
+    set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_output
+} else {
+    set scan_inputs  [get_ports {scan_in[*]}]
+    set scan_outputs [get_ports {scan_out[*]}]
+    # scan_in reaches only the deselected scan inputs here: one core period
+    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+    # scan_in carries no data outside shift, so it needs no hold check
+    set_false_path -hold -from $scan_inputs
+    # scan_out repeats a functional flop and is read only in shift: one period
+    set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
+    # scan_out is read only in shift, so it needs no hold check here
+    set_false_path -hold -to $scan_outputs
+}
 
 # ==============================================================================
 # Test controls
 # ==============================================================================
 
-# Sign-off holds scan_en and test_mode at 0 in this mode. The flow leaves them
-# free, so that the scan shift paths are repaired for hold with the others.
 if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Functional operation: no shift, scan_en held low
     set_case_analysis 0 [get_ports scan_en]
+    # Functional operation: reset synchronizer in use, test_mode held low
     set_case_analysis 0 [get_ports test_mode]
 } else {
+    # The flow leaves scan_en free, so that the shift paths are repaired for
+    # hold with the functional ones. The tester drives it with each clock.
     set scan_enable [get_ports scan_en]
     set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_enable
     set_input_delay {*}$core_outside -min 0.0 $scan_enable
     set_input_delay {*}$hclk_outside -max [expr {0.40 * $hclk_period}] $scan_enable -add_delay
     set_input_delay {*}$hclk_outside -min 0.0 $scan_enable -add_delay
 
-    # The tester drives scan_en for each clock's flops in step with that
-    # clock; a change launched for one clock is never captured by the other.
+    # A scan_en change launched for the clk_core flops never reaches hclk ones
     set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks hclk]
+    # A scan_en change launched for the hclk flops never reaches clk_core ones
     set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk_core]
 
-    # test_mode is static in operation and only selects the reset path, so it
-    # gets the bound of an asynchronous input
+    # test_mode is static and only selects the reset path: one core period
     set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
+    # test_mode never changes with the clocks running, so no removal check
     set_false_path -hold -from [get_ports test_mode]
 }
 
@@ -130,9 +146,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Asynchronous core reset
 # ==============================================================================
 
-# rst_n is asserted asynchronously and released through the two flops of the
-# core reset synchronizer, so its arrival only needs a bound of one core period.
+# rst_n is released through the two-flop core reset synchronizer: one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous to clk_core, so its removal is not checked at the pin
 set_false_path -hold -from [get_ports rst_n]
 
 # ==============================================================================
@@ -140,20 +156,28 @@ set_false_path -hold -from [get_ports rst_n]
 # ==============================================================================
 
 # Each crossing is a request and acknowledge handshake through a two-flop
-# synchronizer, with the data held stable in a holding register until the far
-# side has captured it. The synchronizer first stages and the captures of held
-# data are bounded to one core period, so that the data settles before the
-# request arrives, and are not checked for hold, which the handshake provides.
+# synchronizer, with the data held in a holding register until the far side
+# has captured it. The first stages and the captures of held data are bounded
+# to one core period, so that the data settles before the request is seen.
 set core_first_stages [get_pins {*u_config_request_sync.stage1*/D *u_status_ack_sync.stage1*/D}]
 set hclk_first_stages [get_pins {*u_config_ack_sync.stage1*/D *u_status_request_sync.stage1*/D}]
 set hclk_holding      [get_cells {*config_hold_*}]
 set core_holding      [get_cells {*status_hold_*}]
 
+# Configuration request and status acknowledge into clk_core first stages
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $core_first_stages
+# Configuration acknowledge and status request into hclk first stages
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $hclk_first_stages
+# Held configuration captured by clk_core after its request is synchronized
 set_max_delay $core_period -ignore_clock_latency -from $hclk_holding -to [get_clocks clk_core]
+# Held status captured by hclk after its request is synchronized
 set_max_delay $core_period -ignore_clock_latency -from $core_holding -to [get_clocks hclk]
+
+# A first stage samples an asynchronous level, so hold is not checked there
 set_false_path -hold -from [get_clocks hclk] -to $core_first_stages
+# A first stage samples an asynchronous level, so hold is not checked there
 set_false_path -hold -from [get_clocks clk_core] -to $hclk_first_stages
+# Held data stays stable until acknowledged, so its capture needs no hold check
 set_false_path -hold -from $hclk_holding -to [get_clocks clk_core]
+# Held data stays stable until acknowledged, so its capture needs no hold check
 set_false_path -hold -from $core_holding -to [get_clocks hclk]

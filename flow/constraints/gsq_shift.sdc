@@ -28,9 +28,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ==============================================================================
 
-# Shift selects the scan inputs of every flop and opens every clock gate, and
-# test_mode bypasses the core reset synchronizer
+# Shift selects the scan input of every flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the core reset synchronizer, so rst_n acts from the pin
 set_case_analysis 1 [get_ports test_mode]
 
 # ==============================================================================
@@ -83,9 +83,9 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 # ==============================================================================
 
 # With the synchronizer bypassed, rst_n reaches the core flops from the pin.
-# The tester changes it only with the clocks stopped, so it is bounded to one
-# shift period and not checked for removal.
+# The tester changes it only with the clocks stopped: one shift period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
+# The tester changes rst_n only with the clocks stopped, so no removal check
 set_false_path -hold -from [get_ports rst_n]
 
 # ==============================================================================
@@ -101,11 +101,20 @@ set hclk_first_stages [get_pins {*u_config_ack_sync.stage1*/D *u_status_request_
 set hclk_holding      [get_cells {*config_hold_*}]
 set core_holding      [get_cells {*status_hold_*}]
 
+# Configuration request and status acknowledge into clk_core first stages
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to $core_first_stages
+# Configuration acknowledge and status request into hclk first stages
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to $hclk_first_stages
+# Held configuration captured by clk_core after its request is synchronized
 set_max_delay $shift_period -ignore_clock_latency -from $hclk_holding -to [get_clocks clk_core]
+# Held status captured by hclk after its request is synchronized
 set_max_delay $shift_period -ignore_clock_latency -from $core_holding -to [get_clocks hclk]
+
+# A first stage samples an asynchronous level, so hold is not checked there
 set_false_path -hold -from [get_clocks hclk] -to $core_first_stages
+# A first stage samples an asynchronous level, so hold is not checked there
 set_false_path -hold -from [get_clocks clk_core] -to $hclk_first_stages
+# Held data stays stable until acknowledged, so its capture needs no hold check
 set_false_path -hold -from $hclk_holding -to [get_clocks clk_core]
+# Held data stays stable until acknowledged, so its capture needs no hold check
 set_false_path -hold -from $core_holding -to [get_clocks hclk]
