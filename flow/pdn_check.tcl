@@ -9,11 +9,14 @@
 set block [ord::get_db_block]
 foreach net {VDD VSS} {
     foreach bpin [[$block findBTerm $net] getBPins] {
+        set edge_boxes {}
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-                odb::dbBPin_destroy $bpin
-                break
+                lappend edge_boxes $box
             }
+        }
+        foreach box $edge_boxes {
+            odb::dbBox_destroy $box
         }
     }
 }
