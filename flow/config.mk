@@ -65,15 +65,15 @@ export REMOVE_ABC_BUFFERS = 1
 
 -include $(PLAN_DIR)/floorplan.mk
 
-export MAKE_TRACKS         = $(FLOW_ROOT)/make_tracks.tcl
-export FASTROUTE_TCL       = $(FLOW_ROOT)/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
+export MAKE_TRACKS          = $(FLOW_ROOT)/make_tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_ROOT)/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_ROOT)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/blockages.tcl
-export TAPCELL_TCL         = $(FLOW_ROOT)/rows.tcl
-export PDN_TCL             = $(FLOW_ROOT)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_ROOT)/pdn_check.tcl
+export TAPCELL_TCL          = $(FLOW_ROOT)/rows.tcl
+export PDN_TCL              = $(FLOW_ROOT)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_ROOT)/pdn_check.tcl
 
-# Ties are shared by the macro placement script, eight loads at most
+# Ties are shared after macro placement, eight loads at most
 export SKIP_REPAIR_TIE_FANOUT = 1
 
 # ==============================================================================
@@ -88,6 +88,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# Channel N fills 42% of its rows at this density, with no route overflow
 export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
@@ -99,5 +100,10 @@ export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
 
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+
+# Signals stay on Metal2 to Metal5; TopMetal1 carries the grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

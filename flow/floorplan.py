@@ -10,7 +10,6 @@ import math
 import os
 import sys
 
-import odb
 from openroad import Design, Tech
 
 # ------------------------------------------------------------------------------
@@ -32,7 +31,7 @@ MACRO_GAP = 5.0
 PIN_MARGIN = 10.0
 
 # Scan flops replace plain ones by name: sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1
-SCAN_PREFIX = ("sg13g2_d", "sg13g2_sd")
+SCAN_PREFIX = ("sg13g2_df", "sg13g2_sdf")
 TIE_FANOUT = 8
 
 # ------------------------------------------------------------------------------
@@ -149,11 +148,12 @@ def measure_cells(design, block):
             continue
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
         name = master.getName()
+        if master.isSequential() and name.startswith((SCAN_PREFIX[0], SCAN_PREFIX[1])):
+            flops += 1
         if master.isSequential() and name.startswith(SCAN_PREFIX[0]):
             twin = database.findMaster(SCAN_PREFIX[1] + name[len(SCAN_PREFIX[0]):])
             if twin is None:
                 fail(f"{name} has no scan twin")
-            flops += 1
             scan_delta += (microns(block, twin.getWidth()) - microns(block, master.getWidth())) \
                 * microns(block, twin.getHeight())
         if name in ("sg13g2_tielo", "sg13g2_tiehi"):
