@@ -2,6 +2,7 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 001_trial_synthesis_lanes4,synthesis,not run,not run,not run,not run,not run,477267,LANES=4 at d269341; 29521 logic cells; area after buffer removal and scan flops
 001_trial_synthesis_lanes2,synthesis,not run,not run,not run,not run,not run,not run,LANES=2 at d269341; 20106 logic cells; yosys area 982855 um2 with macros
 002_supply_pins,floorplan (failed at pdn),not run,not run,not run,not run,not run,not run,PSM-0025: supply pin cleanup removed every VDD pin
-003_first_placement,detailed placement,0.241,0.000,-0.588,0,not run,523364,slow corner at 7.575 ns; 7.273 ns: WNS -0.061 TNS -0.061; no repair after legalization
+003_first_placement,detailed placement,0.241,0.000,-0.588,0,not run,523364,slow corner at 7.575 ns; 7.273 ns: WNS -0.061 TNS -0.061; no repair after legalization; hold with ideal clocks before the tree
 004_keepout_rail,detailed placement (failed at grid check),not run,not run,not run,not run,not run,not run,PSM-0069: rail under the keep-out dropped; RTL from a working tree
-005_base_place,detailed placement,0.328,0.000,-0.576,0,not run,523026,slow corner at 7.575 ns; 7.273 ns: WNS 0.026 TNS 0.000; RTL at d269341
+005_base_place,detailed placement,0.328,0.000,-0.576,0,not run,523026,slow corner at 7.575 ns; 7.273 ns: WNS 0.026 TNS 0.000; RTL at d269341; hold with ideal clocks before the tree
+006_base_place_776a48f,detailed placement,0.334,0.000,-0.583,0,not run,520916,slow corner at 7.575 ns; 7.273 ns: WNS 0.032 TNS 0.000 with 113 endpoints under 0.30 ns; RTL at 776a48f; 34569 placed cells; hold with ideal clocks before the tree
