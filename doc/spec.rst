@@ -442,12 +442,14 @@ edge of its END_LIST.
 The latency of a draw is the number of edges from its edge 0 to the edge at
 which its first vertex is loaded into the output buffer, so that
 ``rast_valid`` is high for it. LAT_MAX holds the largest latency since the
-last core reset over the draws for which ``rast_ready`` was high at every edge
-of that interval. The counter saturates at 65535.
+last core reset over the unstalled draws, those for which ``rast_ready`` was
+high and the queue held no vertex at every edge of that interval. A draw
+behind a backlog that earlier backpressure left in the queue is therefore not
+measured, even with ``rast_ready`` high. The counter saturates at 65535.
 
 The core tracks up to eight draws at a time, each from its decode edge until
 its first vertex is loaded into the output buffer, and drops them all at an
-edge at which ``rast_ready`` is low. Vertices reach the output buffer in issue
+edge at which ``rast_ready`` is low or the queue holds a vertex. Vertices reach the output buffer in issue
 order, so the first vertex of a draw is recognized by its place in that
 order. A draw decoded while eight draws are tracked is not measured. Because
 a draw decodes only after the previous draw's last vertex has been issued,
@@ -818,9 +820,10 @@ cycle before the output assembly edge.
 12.4 Output and status
 ----------------------
 
-``gsq_outq`` drives the rasterizer port and ``vertex_presented``, high in the
-first cycle in which a vertex stands in the output buffer. ``gsq_parser``
-counts vertices in flight from ``issue_valid`` and the accepted transfers at
+``gsq_outq`` drives the rasterizer port, ``vertex_presented``, high in the
+first cycle in which a vertex stands in the output buffer, and
+``queue_empty``, high while the queue and its read pipeline hold no vertex.
+``gsq_parser`` counts vertices in flight from ``issue_valid`` and the accepted transfers at
 the port. ``gsq_ahb`` drives ``core_enable``, ``core_budget[31:0]`` and
 ``core_configured`` in the ``clk_core`` domain, and takes
 ``event_list_done``, ``event_overrun``, ``event_error[3:0]`` (opcode, index,

@@ -14,7 +14,8 @@ module gsq_outq (
     output logic         rast_valid,
     output logic [127:0] rast_data,
     input  logic         rast_ready,
-    output logic         vertex_presented
+    output logic         vertex_presented,
+    output logic         queue_empty
 );
 
     // Output assembly
@@ -47,7 +48,6 @@ module gsq_outq (
     logic       read_pending_q;
     logic       capture_valid_q;
     logic       output_free;
-    logic       queue_empty;
     logic       cut_through;
     logic       queue_write;
     logic       queue_read;

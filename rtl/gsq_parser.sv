@@ -39,6 +39,7 @@ module gsq_parser #(
     input  logic                            rast_valid,
     input  logic                            rast_ready,
     input  logic                            vertex_presented,
+    input  logic                            queue_empty,
 
     input  logic [31:0]                     core_budget,
     output logic                            event_list_done,
@@ -660,7 +661,9 @@ module gsq_parser #(
     // Each qualifying draw is tracked from its decode edge with the ordinal
     // of its first vertex. Vertices reach the output buffer in issue order,
     // so only the oldest entry can complete. A low rast_ready at any edge
-    // disqualifies every draw then in flight, so it clears the tracker.
+    // disqualifies every draw then in flight, so it clears the tracker. So
+    // does a vertex held in the queue, because a draw behind that backlog is
+    // delayed by earlier backpressure and is not an unstalled draw.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             issued_count    <= 9'd0;
@@ -680,7 +683,7 @@ module gsq_parser #(
     assign head_age   = track_age[track_head];
     assign track_pop  = vertex_presented & (track_count != '0)
                       & (presented_count == track_ordinal[track_head]);
-    assign track_push = draw_done & rast_ready & (&ready_history)
+    assign track_push = draw_done & rast_ready & (&ready_history) & queue_empty
                       & (track_count != (TRACK_BITS + 1)'(TRACK_DEPTH));
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -688,7 +691,7 @@ module gsq_parser #(
             track_head  <= '0;
             track_tail  <= '0;
             track_count <= '0;
-        end else if (!rast_ready) begin
+        end else if (!rast_ready | !queue_empty) begin
             track_head  <= '0;
             track_tail  <= '0;
             track_count <= '0;

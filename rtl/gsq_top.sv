@@ -89,6 +89,7 @@ module gsq_top #(
 
     // output and status
     logic                            vertex_presented;
+    logic                            queue_empty;
     logic                            core_enable;
     logic [31:0]                     core_budget;
     logic                            core_configured;
@@ -168,6 +169,7 @@ module gsq_top #(
         .rast_valid       (rast_valid),
         .rast_ready       (rast_ready),
         .vertex_presented (vertex_presented),
+        .queue_empty      (queue_empty),
         .core_budget      (core_budget),
         .event_list_done  (event_list_done),
         .event_overrun    (event_overrun),
@@ -256,7 +258,8 @@ module gsq_top #(
         .rast_valid       (rast_valid),
         .rast_data        (rast_data),
         .rast_ready       (rast_ready),
-        .vertex_presented (vertex_presented)
+        .vertex_presented (vertex_presented),
+        .queue_empty      (queue_empty)
     );
 
     gsq_ahb u_ahb (
