@@ -56,12 +56,76 @@ place: global-place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ==============================================================================
+# Clock tree, routing, final database and GDS
+# ==============================================================================
+
+# A stage is redone when the content of its inputs changes. Each stage's
+# stamp holds the checksums of its inputs and is rewritten only when they
+# differ, so an unchanged rerun of an earlier stage costs nothing later.
+STAMPS := $(FLOW_BUILD)/stamps/$(VARIANT)
+FLOW_SETTINGS := flow/config.mk flow/constraints/gsq_func.sdc
+
+define stage_inputs
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+$(RESULTS)/3_place.odb:
+	$(MAKE) place
+
+$(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl))
+$(eval $(call stage_inputs,grt,$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/fastroute.tcl flow/make_tracks.tcl flow/grt_post.tcl))
+$(eval $(call stage_inputs,route,$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)))
+$(eval $(call stage_inputs,final,$(RESULTS)/5_route.odb $(FLOW_SETTINGS)))
+$(eval $(call stage_inputs,gds,$(RESULTS)/6_final.odb $(FLOW_SETTINGS)))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha1
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha1
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha1
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha1
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha1
+	$(ORFS) do-gds
+
+.PHONY: cts grt route final gds
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+# ==============================================================================
 # Reports
 # ==============================================================================
 
 .PHONY: place-timing
 place-timing:
 	$(call ORFS_RUN,flow/report_placed.tcl,3_7_place_timing)
+
+# Insertion delay, skew and clock slew of a stage at each corner, one
+# session a corner; CLOCK_STAGE=6_final after routing, with SPEF_DIR holding
+# the sign-off extraction (CORNER.spef) where it exists
+CLOCK_STAGE ?= 4_cts
+SPEF_DIR    ?=
+
+.PHONY: clock-report
+clock-report:
+	for corner in slow typ fast; do \
+	    spef=$(if $(SPEF_DIR),$(SPEF_DIR)/$$(ls $(SPEF_DIR) | grep "^$${corner}" | head -1)); \
+	    $(call ORFS_RUN,flow/report_clocks.tcl,$(CLOCK_STAGE)_clocks_$$corner) \
+	        GSQ_STAGE=$(CLOCK_STAGE) GSQ_CORNER=$$corner GSQ_SPEF=$$spef || exit 1; \
+	done
 
 .PHONY: place-maps
 place-maps:

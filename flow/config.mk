@@ -31,6 +31,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
+# The typical corner is read only by reports (clock slew is judged there)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
 # Synthesis maps against the slow corner, where every limit is judged
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
@@ -99,6 +103,31 @@ export GSQ_SETUP_MARGIN   = 0.30
 export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Liberty's fanout limit of 8 binds the tree: eight sinks a leaf at most, and
+# trunk buffers every 200 um. Obstruction-aware buffer placement pulled leaf
+# buffers hundreds of microns from their registers beside the SRAM rows, so
+# it is off and the legalizer moves buffers off the macros. CTS_ARGS replaces
+# every stock flag, so all are given.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -distance_between_buffers 200 -buf_list sg13g2_buf_8 \
+                  -no_obstruction_aware
+
+# The SRAM clock pins leave the tree before it is built and join it after
+export PRE_CTS_TCL  = $(FLOW_ROOT)/cts_pre.tcl
+
+# SRAM clock lead over the registers' mean arrival, slow corner (ns)
+export GSQ_SRAM_CLOCK_LEAD = 0.70
+
+# Port budgets follow the built tree, so the stock repair is skipped and the
+# hook reads the SDC again before it repairs setup and hold
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
 
 # ==============================================================================
 # Routing layers

@@ -136,6 +136,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # A scan_en change launched for the hclk flops never reaches clk_core ones
     set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk_core]
 
+    # scan_en changes only between shift and capture, while both clocks run at
+    # the tester's 25 MHz, so its paths get one shift period of 40 ns. Timed
+    # at the core period, its fanout to every flop and clock gate was rebuilt
+    # for a change that never happens at speed.
+    set_max_delay 40.0 -from $scan_enable
+
     # test_mode is static and only selects the reset path: one core period
     set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
     # test_mode never changes with the clocks running, so no removal check
