@@ -136,3 +136,16 @@ export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
 # Signals stay on Metal2 to Metal5; TopMetal1 carries the grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ==============================================================================
+# Global routing
+# ==============================================================================
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_post.tcl
+
+# ==============================================================================
+# Detailed routing and fill
+# ==============================================================================
+
+# Plain fill cells only: the kit's decap cells break M1.b beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

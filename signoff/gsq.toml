@@ -6,12 +6,17 @@
 include = "signoff/gsq.limits.toml"
 design  = "design.json"
 
+# The flow writes the synthesized netlist before the scan swap, which lives
+# only in its database; the swap is listed under [[inserted]].
 [files]
-synth = "build/flow/results/ihp-sg13g2/gsq/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/gsq/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/gsq/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/gsq/base/6_final.gds"
 
+# ==============================================================================
 # Modes
+# ==============================================================================
+
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/gsq_func.sdc"]
@@ -20,7 +25,10 @@ sdc  = ["flow/constraints/gsq_func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/gsq_shift.sdc"]
 
+# ==============================================================================
 # Memories
+# ==============================================================================
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -29,3 +37,49 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain ones in the synthesized database and are stitched after placement"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+# Shift mode: test_mode hands rst_n straight to the core flops, and the
+# tester changes it only with both clocks stopped
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "reset from the pin through the test bypass; the tester changes it with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.config_request", "u_ahb.config_ack", "u_ahb.status_request", "u_ahb.status_ack"]
+reason = "request and acknowledge levels of the two handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.config_hold_*", "u_ahb.status_hold_*"]
+reason = "holding registers, stable from the request until the acknowledge; the far side captures them on its synchronized request"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+[power]
+workload = "test=workload"
+mode     = "func"
