@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run_parser_sva.sh
+# Bench runs with the parser latency assertion bound
+# ==============================================================================
+
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+out=${PARSER_SVA_OUT:-build/parser_sva}
+rtl_list=${PARSER_SVA_RTL:-}
+checker=${PARSER_SVA_CHECKER:-tb/gsq_parser_sva.sv}
+jobs=${PARSER_SVA_JOBS:-3}
+mkdir -p "$out"
+
+# Kit models of the SRAMs and the clock gate
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+primitives=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# The clock-gate cell is copied at run time without its specify block, whose
+# delayed nets Verilator would leave undriven.
+awk '/^primitive ihp_latch /,/^endprimitive/' "$primitives" > "$out/cells.v"
+awk '/^module sg13g2_slgcp_1/,/^endmodule/' "$cells" \
+    | sed -e '/specify/,/endspecify/d' -e 's/delayed_//g' >> "$out/cells.v"
+if ! grep -q "^module sg13g2_slgcp_1" "$out/cells.v"; then
+    echo "PARSER SVA FAIL clock-gate cell model not found in $cells"
+    exit 1
+fi
+
+# Sources from design.json, the bench with the checker in its own place
+if [ -z "$rtl_list" ]; then
+    rtl_list=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+fi
+bench_list=$(python3 -c "
+import json, sys
+files = json.load(open('design.json'))['bench']['files']
+print(' '.join(sys.argv[1] if f == 'tb/gsq_parser_sva.sv' else f for f in files))
+" "$checker")
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL --top-module gsq_tb -Mdir "$out/obj" -o gsq_tb -j "$jobs" -CFLAGS -O1 \
+    "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$out/cells.v" $rtl_list $bench_list tb/gsq_parser_bind.sv \
+    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "PARSER SVA FAIL build"; exit 1; }
+
+if ! grep -q "u_parser_sva" "$out"/obj/*.h; then
+    echo "PARSER SVA FAIL the bind did not attach the checker to gsq_parser"
+    exit 1
+fi
+
+# Every run of the bench, as design.json lists them
+mapfile -t runs < <(python3 -c "
+import json
+for run in json.load(open('design.json'))['bench']['plusargs']:
+    print(run)
+")
+
+pids=()
+names=()
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    names+=("$name")
+    # shellcheck disable=SC2086
+    "$out/obj/gsq_tb" $run "+period_ns=$period" > "$out/$name.log" 2>&1 &
+    pids+=($!)
+    if [ "${#pids[@]}" -ge "$jobs" ]; then
+        wait "${pids[0]}" || true
+        pids=("${pids[@]:1}")
+    fi
+done
+for pid in "${pids[@]}"; do
+    wait "$pid" || true
+done
+
+# A run passes with BENCH PASS, no failure and a checker summary with draws
+failed=0
+for name in "${names[@]}"; do
+    log="$out/$name.log"
+    summary=$(grep -m1 "^PARSER SVA " "$log" || true)
+    draws=$(echo "$summary" | awk '{print $3}')
+    if grep -q "^BENCH PASS" "$log" \
+        && ! grep -qE "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log" \
+        && [ -n "$draws" ] && [ "$draws" -gt 0 ]; then
+        echo "pass  $name: $summary"
+    else
+        echo "FAIL  $name: ${summary:-no checker summary}"
+        grep -E "BENCH FAIL|%Error|%Fatal" "$log" | head -5 || true
+        failed=$((failed + 1))
+    fi
+done
+
+if [ "$failed" -ne 0 ]; then
+    echo "PARSER SVA FAIL $failed of ${#names[@]} runs"
+    exit 1
+fi
+echo "PARSER SVA PASS ${#names[@]} runs"
