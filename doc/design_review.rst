@@ -37,7 +37,11 @@ The findings are listed below. Section numbers in the fix column refer to
        bound assertion count from it (sections 6.2 and 8.3).
      - test=b2b with back-to-back draws of 1, 3 and 256 vertices, with and
        without a load, PUSH or POP between them, ``rast_ready`` high, under
-       the bound assertion and ``FIGURE draw_latency``. Not yet run.
+       the port assertions and the bench's own count of every draw, and
+       ``FIGURE draw_latency`` (25). Run and passed at commit 7b298c9. The
+       parser-boundary assertion runs in every bench run through
+       scripts/run_parser_sva.sh, outside sign-off, and passed at the same
+       commit.
    * - R2
      - The lanes are shared between vertices on a four-cycle schedule, but
        the walker issued whenever a credit was free. A rasterizer that took
@@ -47,9 +51,9 @@ The findings are listed below. Section numbers in the fix column refer to
      - serious
      - A free-running slot counter of 16 / LANES cycles. The walker issues
        only at a slot boundary (sections 6.3 and 8.1).
-     - test=slowrast with a rasterizer that takes one vertex every five
-       cycles after the queue has filled, and test=b2b with draws started 5
-       to 7 cycles apart. Not yet run.
+     - test=fifth with a rasterizer that takes one vertex every five cycles
+       after the queue has filled, and test=b2b with 1-vertex draws decoded
+       5, 6 and 7 cycles apart. Run and passed at commit 7b298c9.
    * - R3
      - Vertex arrays were loaded one array word per command word, 5 words a
        vertex. Reloading 256 vertices took 1,280 cycles against a walk of
@@ -61,16 +65,16 @@ The findings are listed below. Section numbers in the fix column refer to
        engines' rate within unstalled draws, and the workload also reports
        its overall rate.
      - test=workload with resident arrays, state changes and block reloads,
-       printing ``FIGURE vertex_cycles`` and ``FIGURE list_vertex_cycles``.
-       Not yet run.
+       printing ``FIGURE vertex_cycles`` (4.000) and ``FIGURE
+       list_vertex_cycles`` (4.469). Run and passed at commit 7b298c9.
    * - R4
      - LANES = 3 rounds 16/3 up to 6 cycles a vertex, 12.5% slower than the
        accepted 16 / LANES.
      - minor
      - LANES is 2 or 4. The throughput of 4.0 cycles a vertex requires four
        lanes (section 1).
-     - Trial synthesis at LANES 2 and 4, with both cell counts recorded in
-       runs/. Not yet run.
+     - Trial synthesis at LANES 2 and 4, recorded in runs/ as run 001 at
+       commit d269341: 20,106 and 29,521 logic cells.
    * - R5
      - ``hresetn`` was released through a two-flop synchronizer. AHB-Lite
        releases its reset synchronously, so a transfer in the first or
@@ -80,8 +84,10 @@ The findings are listed below. Section numbers in the fix column refer to
      - The ``hclk`` domain takes ``hresetn`` directly, timed as an AHB-Lite
        input with recovery and removal checks. The reset synchronizer and its
        test bypass serve ``rst_n`` only (sections 7.2 and 15.4).
-     - test=reset_ahb with an access in the first cycle after ``hresetn``
-       rises, and test=reset_sweep. Not yet run.
+     - test=reset_ahb with a write, and reads of ID, STATUS, LAT_MAX and
+       LIST_CYCLES, in the first cycle after ``hresetn`` rises,
+       test=reset_both with a read of ID there, and test=reset_sweep. Run
+       and passed at commit 7b298c9.
    * - R6
      - After BUDGET = 20,000 had reached the core, a pulse of ``rst_n`` alone
        cleared the core's copy while AHB still read 20,000, so a list of
@@ -93,8 +99,8 @@ The findings are listed below. Section numbers in the fix column refer to
        (sections 6.1, 7.2 and 7.3).
      - test=reset_core with ``rst_n`` alone after a BUDGET write and then an
        overrun list, and test=reset_sweep at the minimum length, from random
-       start states and in each cycle of a transfer between the clocks. Not
-       yet run.
+       start states and in each cycle of a transfer between the clocks. Run
+       and passed at commit 7b298c9.
    * - R7
      - END_LIST was decoded one cycle after a 256-vertex draw, about 1,040
        cycles before the draw's last vertex left. The list's budget missed
@@ -104,7 +110,7 @@ The findings are listed below. Section numbers in the fix column refer to
        at the rasterizer port, and the count runs from the list's first read
        to that point (sections 5.6, 6.2 and 6.4).
      - test=budget with a list that ends in a 256-vertex draw and a budget
-       that only the full list exceeds. Not yet run.
+       that only the full list exceeds. Run and passed at commit 7b298c9.
    * - R8
      - Channel N held about 20,300 um\ :sup:`2` of cells (225 flops, 412 tie
        cells, about 150 hold cells). At 52% that needs 50 um of rows along
@@ -113,8 +119,9 @@ The findings are listed below. Section numbers in the fix column refer to
      - Shared tie cells with a fanout of at most 8, channel N at least 90 um
        wide with 5 um halos inside it, and a floorplan generator that counts
        the channel's cells (section 13).
-     - First placement, with the density map of channel N and the placement
-       log in runs/. Not yet run.
+     - First placement, run 005 at commit d269341: channel N holds 1,433
+       cells at 42.0% of its rows, with a largest 20 um bin of 86.3%, and
+       the density map is in runs/.
    * - R9
      - The south band reached the core only through a 131 um opening east of
        row S2. It carried about 370 nets (queue buses, AHB crossings, scan),
@@ -125,8 +132,10 @@ The findings are listed below. Section numbers in the fix column refer to
        ``u_vpos1``, and a gap below it between ``u_ptq0`` and ``u_ptq1`` that
        holds ``gsq_ahb`` and the south pins. Channel S opens to the east edge
        (section 13).
-     - Trial global route, with the congestion map and the overflow by layer
-       in runs/, and the pin-side check in CI. Not yet run.
+     - Trial global route on the placed design, run 005 at commit d269341:
+       no overflow on any layer, with the congestion map in runs/. The
+       pin-side check of scripts/check_floorplan.py passed on the same
+       placement. The CI check is not recorded in runs/.
    * - R10
      - Drawn with 20 um halos on every inner face, the first outline of
        1,740 x 1,090 um gave 55.4% utilization of the free area, not 52%.
@@ -134,7 +143,9 @@ The findings are listed below. Section numbers in the fix column refer to
      - The generator counts every halo and channel that it draws and derives
        the outline. The planned outline is about 1,780 x 1,110 um
        (section 13.1).
-     - The utilization check on the placed design, in CI. Not yet run.
+     - The utilization check of scripts/check_floorplan.py on the placed
+       design, run 005 at commit d269341: 52.6% against 52 +/- 1.5. The CI
+       check is not recorded in runs/.
    * - R11
      - The step from 7.575 to 7.273 ns takes 0.292 ns from every
        register-to-register path. A base repaired to zero slack leaves about
@@ -146,9 +157,10 @@ The findings are listed below. Section numbers in the fix column refer to
        placement, clock tree synthesis and global route, and the base is
        signed off at 7.575 ns. The RTL is pipelined for 137.5 MHz
        (sections 15.6 and 16).
-     - Placed slack at 7.575 and 7.273 ns, and on the routed base a count of
-       the instances in the cones of endpoints with under 0.30 ns of slack,
-       in runs/. Not yet run.
+     - Placed slack at 7.575 and 7.273 ns, run 006 at commit 776a48f (table
+       of runs only): 0.334 ns and 0.032 ns, with 113 endpoints under
+       0.30 ns. The count of instances in the cones of those endpoints on
+       the routed base is not yet run.
    * - R12
      - The SRAM supply pins do not run the full macro height. VDDARRAY!
        covers only the 73 um farthest from the pin edge (18.9 um on
@@ -158,8 +170,9 @@ The findings are listed below. Section numbers in the fix column refer to
      - minor
      - The Metal5 straps of the macro grid are placed per instance and
        orientation, with a strap over each supply band (section 14.2).
-     - The flow's check_power_grid after the grid is built, and the grid and
-       macro checks of the first full sign-off run. Not yet run.
+     - The flow's check_power_grid after detailed placement, run 005 at
+       commit d269341: every SRAM supply pin connected. The grid and macro
+       checks of the first full sign-off run are not yet run.
    * - S1
      - MVP elements in Q7.12 gave translations of only plus or minus 128,
        while positions reach 32,768. Scaling the matrix to fit loses
@@ -170,7 +183,7 @@ The findings are listed below. Section numbers in the fix column refer to
        the constant 1.0 on the lane's 20-bit input. The state grows to 576
        flops (sections 3 and 4.1).
      - test=state with translations across the position range, each vertex
-       compared with the model. Not yet run.
+       compared with the model. Run and passed at commit 7b298c9.
    * - S2
      - After a core reset in mid-list, the rest of the old list, raw array
        words among them, would be decoded as commands.
@@ -179,15 +192,15 @@ The findings are listed below. Section numbers in the fix column refer to
        word of a list (section 7.2, and *Loganberry-GSQ Interface*,
        section 3.6).
      - test=reset_core with a core reset inside a block load, followed by a
-       restarted list. Not yet run.
+       restarted list. Run and passed at commit 7b298c9.
    * - S3
      - After an AHB reset alone, the core kept a configuration that AHB no
        longer showed.
      - serious
      - The configuration transfer runs continuously, so the reset values
        reach the core (sections 7.2 and 7.3).
-     - test=reset_ahb with ``hresetn`` alone after a BUDGET write. Not yet
-       run.
+     - test=reset_ahb with ``hresetn`` alone after a BUDGET write. Run and
+       passed at commit 7b298c9.
    * - S4
      - A command buffer could be refilled before its last word, held behind
        a multi-cycle command, had been read again.
@@ -195,20 +208,25 @@ The findings are listed below. Section numbers in the fix column refer to
      - A buffer returns to the DMA side only when its last word has been
        decoded and needs no further read (section 6.1).
      - test=bufend with a 256-vertex DRAW in word 254 and a state load in
-       word 255 while the other buffer is full. Not yet run.
+       word 255 while the other buffer is full. Run and passed at commit
+       7b298c9.
    * - S5
      - An asynchronous reset could change the held data of a transfer between
        the clocks while the other clock captured it.
      - serious
      - Holding registers without reset, loaded only while no request is
        pending and the acknowledge is low (section 7.3).
-     - test=reset_sweep across transfers between the clocks, and a bound
-       assertion that the held data is stable while the request is pending.
-       Not yet run.
+     - test=reset_sweep across transfers between the clocks. Run and passed
+       at commit 7b298c9. The bound assertion that the held data is stable
+       while the request is pending has not been written.
 
 The names of the form test=NAME are the runs of the top-level testbench
-``gsq_tb``, each selected by the plusarg ``+test=NAME``. The flow runs are
-recorded in runs/.
+``gsq_tb``, each selected by the plusarg ``+test=NAME``. All twelve runs were
+run at commit 7b298c9, on the RTL of commit 3f84593, by the bench check of
+``signoff run signoff/gsq.toml --only lock,design,bench`` and again by
+scripts/run_parser_sva.sh with the parser-boundary assertion bound, and all
+passed. The flow runs are recorded in runs/, and the run numbers above refer
+to its records.
 
 2. Cases found sound
 ====================
