@@ -66,7 +66,7 @@ STAMPS := $(FLOW_BUILD)/stamps/$(VARIANT)
 FLOW_SETTINGS := flow/config.mk flow/constraints/gsq_func.sdc
 
 define stage_inputs
-$(STAMPS)/$(1).sha1: FORCE
+$(STAMPS)/$(1).sha1: FORCE $(2)
 	@mkdir -p $(STAMPS)
 	@sha1sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -77,7 +77,7 @@ FORCE:
 $(RESULTS)/3_place.odb:
 	$(MAKE) place
 
-$(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl))
+$(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/ties.tcl))
 $(eval $(call stage_inputs,grt,$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/fastroute.tcl flow/make_tracks.tcl flow/grt_post.tcl))
 $(eval $(call stage_inputs,route,$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)))
 $(eval $(call stage_inputs,final,$(RESULTS)/5_route.odb $(FLOW_SETTINGS)))
@@ -134,6 +134,54 @@ place-maps:
 .PHONY: snapshot
 snapshot:
 	$(call ORFS_RUN,flow/snapshot.py,3_9_snapshot)
+
+# ==============================================================================
+# Routed reports
+# ==============================================================================
+
+# Sign-off's own extraction, one SPEF a corner, from its last timing run
+SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/gsq
+SPEF_SLOW   ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef))
+SPEF_FAST   ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/fast*.spef))
+
+# Routed slack at both corners and both periods, and the ECO cone count
+.PHONY: routed-report
+routed-report:
+	test -f "$(SPEF_SLOW)" -a -f "$(SPEF_FAST)" || \
+	    { echo "routed-report: no sign-off SPEF under $(SIGNOFF_OUT)/parasitics; run signoff timing first"; exit 1; }
+	for period in 7.575 7.273; do \
+	    $(call ORFS_RUN,flow/report_routed.tcl,6_routed_slow_$$period) \
+	        GSQ_CORNER=slow GSQ_CORE_PERIOD=$$period GSQ_SPEF=$(SPEF_SLOW) || exit 1; \
+	    $(call ORFS_RUN,flow/report_routed.tcl,6_routed_fast_$$period) \
+	        GSQ_CORNER=fast GSQ_CORE_PERIOD=$$period GSQ_SPEF=$(SPEF_FAST) || exit 1; \
+	done
+	cat $(REPORTS)/6_routed_timing_*_*.rpt > $(REPORTS)/6_routed_timing.rpt
+	cat $(REPORTS)/6_routed_timing.rpt
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The whole level from its sources to GDS, then the sign-off command and the
+# project's own checks. Every check runs whatever the others give, a missing
+# check fails, and only SIGNOFF PASS passes (OPEN lists what is pending).
+.PHONY: signoff
+signoff:
+	$(MAKE) place
+	$(MAKE) gds
+	mkdir -p build/signoff; status=0; \
+	signoff run signoff/gsq.toml 2>&1 | tee build/signoff/gsq.log; \
+	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb \
+	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl || status=1; \
+	scripts/run_xcheck.sh || status=1; \
+	if [ -x scripts/run_scan_shift.sh ]; then \
+	    scripts/run_scan_shift.sh || status=1; \
+	else \
+	    echo "MISSING scripts/run_scan_shift.sh: the scan shift simulation did not run"; status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: PASSED"; fi; \
+	exit $$status
 
 # ==============================================================================
 # Continuous integration

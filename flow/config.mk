@@ -92,6 +92,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# The south gap holds 109 pins between grid straps, which the stock spacing
+# of two tracks does not fit, so pins may take every track
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
 # Channel N fills 42% of its rows at this density, with no route overflow
 export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN       = 1
@@ -103,6 +107,11 @@ export GSQ_SETUP_MARGIN   = 0.30
 export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
+
+# Slew and capacitance are repaired against estimated wires, which read up to
+# a third below the sign-off extraction on long nets, so both keep 30% spare
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 30
 
 # ==============================================================================
 # Clock tree

@@ -12,6 +12,55 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ==============================================================================
+# Clock nets over the fanout limit
+# ==============================================================================
+
+# The tree builder can give a small net's root all its branch buffers (32 on
+# hclk), over the fanout limit of 8. Such a net's loads are split by place
+# into groups of eight at most, each behind a buffer of its own, so every
+# branch below it gains the same one stage.
+source $::env(FLOW_ROOT)/ties.tcl
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach clock_net [$block getNets] {
+    if {[$clock_net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [tie_load_location $iterm] $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set group_index 0
+    foreach group [split_by_location $loads 8] {
+        set name [$clock_net getName]_branch$group_index
+        set buffer [odb::dbInst_create $block $branch_master ${name}_buffer]
+        set branch_net [odb::dbNet_create $block $name]
+        $branch_net setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm X] connect $branch_net
+        set x_sum 0
+        set y_sum 0
+        foreach load $group {
+            lassign $load location iterm
+            $iterm disconnect
+            $iterm connect $branch_net
+            incr x_sum [lindex $location 0]
+            incr y_sum [lindex $location 1]
+        }
+        $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr group_index
+    }
+    incr split
+}
+utl::info FLW 966 "Clock fanout: $split nets over eight loads split by place."
+
+# ==============================================================================
 # SRAM clock taps
 # ==============================================================================
 

@@ -22,3 +22,54 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 utl::info FLW 962 "SRAM clocks: [dict size $::gsq_sram_clock_nets] clock pins taken off the tree."
+
+# ==============================================================================
+# Channel N clock root
+# ==============================================================================
+
+# Channel N is walled in by the N1 and N2 macro rows and open only at its
+# east end, so tree branches that serve it cross those rows and come out up
+# to 0.9 ns late, on the DMA port registers too. Its ungated registers get a
+# net of their own, driven by a buffer at the channel's mouth, and the tree
+# builder treats that buffer as one sink with a subtree below it.
+set die_top [[$block getDieArea] yMax]
+set band_high $die_top
+set band_low 0
+set channel_east 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] == $die_top} {
+        set band_high [expr {min($band_high, [$box yMin])}]
+    } elseif {[$box yMax] > $band_low} {
+        set band_low [$box yMax]
+        set channel_east [$box xMax]
+    }
+}
+
+set root_net [$block findNet clk_core]
+set channel_net [odb::dbNet_create $block clk_core_channel_n]
+$channel_net setSigType CLOCK
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] channel_n_clock_root]
+[$root findITerm A] connect $root_net
+[$root findITerm X] connect $channel_net
+$root setLocation [expr {$channel_east + 10 * [$block getDbUnitsPerMicron]}] [expr {($band_low + $band_high) / 2}]
+$root setPlacementStatus PLACED
+
+set moved 0
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $band_low && $y < $band_high && $x < $channel_east} {
+        $iterm disconnect
+        $iterm connect $channel_net
+        incr moved
+    }
+}
+global_connect
+utl::info FLW 965 "Channel N: $moved registers on their own clock root."

@@ -38,11 +38,13 @@ proc share_ties {} {
         set prefix [string map {sg13g2_tielo tie_low sg13g2_tiehi tie_high} $master_name]
         set index 0
         foreach group [split_by_location $loads 8] {
-            while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} {
+            # Verilog keeps instances and nets in one name space, so the net
+            # of a tie cell never takes the cell's name
+            while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_output_$index] ne "NULL"} {
                 incr index
             }
             set tie [odb::dbInst_create $block $master ${prefix}_$index]
-            set net [odb::dbNet_create $block ${prefix}_$index]
+            set net [odb::dbNet_create $block ${prefix}_output_$index]
             [$tie findITerm $pin] connect $net
             set x_sum 0
             set y_sum 0
