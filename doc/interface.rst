@@ -258,9 +258,11 @@ vertices are in flight.
 The latency of a draw runs from the edge at which the command buffer samples
 the address of the DRAW word to the edge at which the draw's first vertex is
 loaded into the output buffer. At four lanes it is at most 27 cycles of
-``clk_core`` for every draw during which ``rast_ready`` is high. The schedule
-gives 22 to 25 cycles (*Loganberry-GSQ Specification*, sections 6.2 and 8.3).
-LAT_MAX records the largest latency (section 6.2).
+``clk_core`` for every unstalled draw, one during which ``rast_ready`` is high
+and no earlier vertex waits in the queue. The schedule gives 22 to 25 cycles
+(*Loganberry-GSQ Specification*, sections 6.2 and 8.3). A draw behind a
+backlog that earlier backpressure left in the queue waits for that backlog.
+LAT_MAX records the largest latency of the unstalled draws (section 6.2).
 
 4.4 Timing
 ----------
@@ -474,8 +476,9 @@ Bits   Field     Access  Reset  Function
                                 65535
 =====  ========  ======  =====  ===============================================
 
-LAT_MAX counts only the draws during which ``rast_ready`` was high at every
-edge from the draw's command read to its first vertex in the output buffer
+LAT_MAX counts only the unstalled draws: ``rast_ready`` was high at every
+edge from the draw's command read to its first vertex in the output buffer,
+and the queue held no vertex at every edge from the draw's decode edge on
 (*Loganberry-GSQ Specification*, section 6.5).
 
 6.3 Effect of each reset

@@ -443,7 +443,10 @@ The latency of a draw is the number of edges from its edge 0 to the edge at
 which its first vertex is loaded into the output buffer, so that
 ``rast_valid`` is high for it. LAT_MAX holds the largest latency since the
 last core reset over the unstalled draws, those for which ``rast_ready`` was
-high and the queue held no vertex at every edge of that interval. A draw
+high at every edge of that interval and the queue held no vertex at every
+edge from the draw's decode edge on. A vertex that leaves the queue before
+the decode edge cannot delay the draw's first vertex, which is assembled at
+least 19 edges later. A draw
 behind a backlog that earlier backpressure left in the queue is therefore not
 measured, even with ``rast_ready`` high. The counter saturates at 65535.
 
