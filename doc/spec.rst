@@ -518,11 +518,13 @@ continuously in opposite directions.
   the levels BUSY and READY, and the values of LIST_CYCLES and LAT_MAX from
   ``clk_core`` to ``hclk``.
 
-Each side loads its holding register only while no request of its own is
-pending and the acknowledge has returned to low, and starts the next
-transfer as soon as the last one has ended. The holding registers have no
-reset, so a reset of the sending side never changes data that the receiving
-side may be capturing. The receiving side captures the held data in the
+Each side loads its holding register only while it is out of reset, no
+request of its own is pending and the acknowledge has returned to low, and
+starts the next transfer as soon as the last one has ended. The holding
+registers have no reset and are not loaded during a reset of their side. A
+reset clears the sending side's request at once, while the receiving side's
+synchronizer can still show it, so a reset of the sending side never changes
+data that the receiving side may be capturing. The receiving side captures the held data in the
 cycle after its synchronizer shows the request high. Every request and
 acknowledge crosses through a ``gsq_sync`` of two flops.
 

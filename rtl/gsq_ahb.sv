@@ -171,10 +171,12 @@ module gsq_ahb (
         end
     end
 
-    // The holding register has no reset, so a reset of this side never
-    // changes data that the core may be capturing.
+    // The holding register has no reset, and it is not loaded during an AHB
+    // reset, so a reset of this side never changes data that the core may be
+    // capturing. The reset clears the request and the acknowledge copy at
+    // once, while the core's synchronizer can still show the old request.
     always_ff @(posedge hclk) begin
-        if (!config_request & !config_ack_seen) begin
+        if (hresetn & !config_request & !config_ack_seen) begin
             config_hold_enable <= ctrl_enable_next;
             config_hold_budget <= budget_next;
         end
@@ -239,9 +241,10 @@ module gsq_ahb (
         end
     end
 
-    // Holding register without reset
+    // Holding register without reset, not loaded during a core reset, for the
+    // same reason as the configuration holding register
     always_ff @(posedge clk_core) begin
-        if (status_load) begin
+        if (core_reset_n & status_load) begin
             status_hold_events      <= pending_events | core_events;
             status_hold_busy        <= core_busy;
             status_hold_ready       <= core_configured & core_enable;

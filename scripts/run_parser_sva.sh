@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # run_parser_sva.sh
-# Bench runs with the parser latency assertion bound
+# Bench runs with the bound internal assertions
 # ==============================================================================
 
 set -euo pipefail
@@ -46,11 +46,16 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$out/cells.v" $rtl_list $bench_list tb/gsq_parser_bind.sv \
+    "$out/cells.v" $rtl_list $bench_list tb/gsq_crossing_sva.sv \
+    tb/gsq_parser_bind.sv tb/gsq_crossing_bind.sv \
     > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "PARSER SVA FAIL build"; exit 1; }
 
 if ! grep -q "u_parser_sva" "$out"/obj/*.h; then
     echo "PARSER SVA FAIL the bind did not attach the checker to gsq_parser"
+    exit 1
+fi
+if ! grep -q "u_crossing_sva" "$out"/obj/*.h; then
+    echo "PARSER SVA FAIL the bind did not attach the crossing checker to gsq_ahb"
     exit 1
 fi
 
@@ -84,10 +89,13 @@ for name in "${names[@]}"; do
     log="$out/$name.log"
     summary=$(grep -m1 "^PARSER SVA " "$log" || true)
     draws=$(echo "$summary" | awk '{print $3}')
+    crossing=$(grep -m1 "^CROSSING SVA " "$log" || true)
+    captures=$(echo "$crossing" | awk '{print $3 + $4}')
     if grep -q "^BENCH PASS" "$log" \
-        && ! grep -qE "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log" \
-        && [ -n "$draws" ] && [ "$draws" -gt 0 ]; then
-        echo "pass  $name: $summary"
+        && ! grep -qE "BENCH FAIL|CROSSING SVA configuration|CROSSING SVA status|%Error|%Fatal|Assertion failed" "$log" \
+        && [ -n "$draws" ] && [ "$draws" -gt 0 ] \
+        && [ -n "$captures" ] && [ "$captures" -gt 0 ]; then
+        echo "pass  $name: $summary; $crossing"
     else
         echo "FAIL  $name: ${summary:-no checker summary}"
         grep -E "BENCH FAIL|%Error|%Fatal" "$log" | head -5 || true
