@@ -158,6 +158,11 @@ routed-report:
 	cat $(REPORTS)/6_routed_timing_*_*.rpt > $(REPORTS)/6_routed_timing.rpt
 	cat $(REPORTS)/6_routed_timing.rpt
 
+# Small picture of the routed GDS
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
+
 # ==============================================================================
 # Sign-off
 # ==============================================================================
@@ -192,3 +197,37 @@ signoff:
 ci-flow: global-place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb \
 	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl
+
+# Reference model tests
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_gsq_model.py
+
+# Lock, design, bench, coverage and mutants on the RTL
+.PHONY: bench
+bench:
+	signoff run signoff/gsq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+# Four-state check that no control output is unknown after reset
+.PHONY: xcheck
+xcheck:
+	scripts/run_xcheck.sh
+
+# Bench runs with the parser latency and crossing-data assertions bound
+.PHONY: parser-sva
+parser-sva:
+	scripts/run_parser_sva.sh
+
+# Scan shift through every chain of the newest database, or of SCAN_DATABASE
+.PHONY: scan-shift
+scan-shift:
+	scripts/run_scan_shift.sh $(SCAN_DATABASE)
+
+# Constraints and taps of the globally placed design in every mode and corner
+.PHONY: ci-early
+ci-early: ci-flow
+	signoff run signoff/gsq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
+
+# Test command of the README
+.PHONY: ci
+ci: model-test bench xcheck parser-sva ci-early
