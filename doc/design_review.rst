@@ -214,11 +214,16 @@ The findings are listed below. Section numbers in the fix column refer to
      - An asynchronous reset could change the held data of a transfer between
        the clocks while the other clock captured it.
      - serious
-     - Holding registers without reset, loaded only while no request is
-       pending and the acknowledge is low (section 7.3).
-     - test=reset_sweep across transfers between the clocks. Run and passed
-       at commit 7b298c9. The bound assertion that the held data is stable
-       while the request is pending has not been written.
+     - Holding registers without reset, loaded only while their side is out
+       of reset, no request is pending and the acknowledge is low (section
+       7.3). The first RTL loaded them during a reset of their side, because
+       the reset clears the request at once while the far synchronizer still
+       shows it. The bound assertion below found that in 4 of 12 runs, and
+       the load is now held during the reset.
+     - test=reset_sweep across transfers between the clocks, and the bound
+       assertion that held data is stable whenever the far synchronizer
+       shows the request, run in all twelve runs by
+       ``scripts/run_parser_sva.sh``. Both passed at commit 18d9bcd.
 
 The names of the form test=NAME are the runs of the top-level testbench
 ``gsq_tb``, each selected by the plusarg ``+test=NAME``. All twelve runs were
