@@ -77,8 +77,8 @@ FORCE:
 $(RESULTS)/3_place.odb:
 	$(MAKE) place
 
-$(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/ties.tcl))
-$(eval $(call stage_inputs,grt,$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/fastroute.tcl flow/make_tracks.tcl flow/grt_post.tcl))
+$(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/ties.tcl flow/wire_rc.tcl))
+$(eval $(call stage_inputs,grt,$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/fastroute.tcl flow/make_tracks.tcl flow/wire_rc.tcl flow/grt_post.tcl))
 $(eval $(call stage_inputs,route,$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)))
 $(eval $(call stage_inputs,final,$(RESULTS)/5_route.odb $(FLOW_SETTINGS)))
 $(eval $(call stage_inputs,gds,$(RESULTS)/6_final.odb $(FLOW_SETTINGS)))
@@ -155,7 +155,8 @@ routed-report:
 	    $(call ORFS_RUN,flow/report_routed.tcl,6_routed_fast_$$period) \
 	        GSQ_CORNER=fast GSQ_CORE_PERIOD=$$period GSQ_SPEF=$(SPEF_FAST) || exit 1; \
 	done
-	cat $(REPORTS)/6_routed_timing_*_*.rpt > $(REPORTS)/6_routed_timing.rpt
+	{ echo "corner period  setup WNS  setup TNS   hold WNS   hold TNS   under 0.30"; \
+	  cat $(REPORTS)/6_routed_timing_*_*.rpt; } > $(REPORTS)/6_routed_timing.rpt
 	cat $(REPORTS)/6_routed_timing.rpt
 
 # Small picture of the routed GDS

@@ -85,16 +85,17 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # ==============================================================================
 
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_ROOT)/pins.tcl
+
+# Every stage that repairs estimates the slow corner's wires as sign-off
+# extracts them (the detailed placement and tree hooks source it too)
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/wire_rc.tcl
+export PRE_RESIZE_TCL        = $(FLOW_ROOT)/wire_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_ROOT)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/detail_place_post.tcl
 
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-
-# The south gap holds 109 pins between grid straps, which the stock spacing
-# of two tracks does not fit, so pins may take every track
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # Channel N fills 42% of its rows at this density, with no route overflow
 export PLACE_DENSITY          ?= 0.60
@@ -105,7 +106,10 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 # The stock placement stage drops SETUP_SLACK_MARGIN, so its hook reads a copy.
 export GSQ_SETUP_MARGIN   = 0.30
 export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
-export HOLD_SLACK_MARGIN  = 0.05
+
+# Hold keeps 0.15 ns: SRAM inputs read up to 0.14 ns worse at the sign-off
+# extraction than at the flow's estimates
+export HOLD_SLACK_MARGIN  = 0.15
 export TNS_END_PERCENT    = 100
 
 # Slew and capacitance are repaired against estimated wires, which read up to
@@ -150,6 +154,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Global routing
 # ==============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/wire_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_post.tcl
 
 # ==============================================================================

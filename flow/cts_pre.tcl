@@ -3,6 +3,8 @@
 # SRAM clock pins off the balanced tree
 # ==============================================================================
 
+source $::env(FLOW_ROOT)/wire_rc.tcl
+
 # The tree builder would balance the SRAM clock pins with the registers. The
 # SRAMs are clocked early instead (cts_post.tcl), so their clock pins leave
 # the clock net here and join the built tree after. Each pin's net is kept by

@@ -3,6 +3,9 @@
 # Setup repair after legalization and the full grid check
 # ==============================================================================
 
+# The stage read the platform's wire figures after its first hook
+source $::env(FLOW_ROOT)/wire_rc.tcl
+
 # Legalization costs the repaired paths about 0.1 ns, so setup is repaired
 # again on the legal placement with the same margin and legalized once more.
 estimate_parasitics -placement

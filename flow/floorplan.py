@@ -250,8 +250,9 @@ def layout(height, sizes, site, row):
         "channel_n": [round(places["u_cmdbuf1"]["y"] + places["u_cmdbuf1"]["h"] + PIN_MARGIN / 2, 3),
                       round(n1_bottom - PIN_MARGIN / 2, 3)],
         "below_keepout": [round(s1_top + PIN_MARGIN, 3), round(height - keepout - PIN_MARGIN, 3)],
-        "gap_s1": [round(wq0 + HALO_LOGIC + PIN_MARGIN, 3),
-                   round(width - wq1 - HALO_LOGIC - PIN_MARGIN, 3)],
+        # A pin needs no row, so the south pins may sit beside the halos
+        "gap_s1": [round(wq0 + PIN_MARGIN, 3),
+                   round(width - wq1 - PIN_MARGIN, 3)],
     }
 
     # Rules of the plan

@@ -6,12 +6,12 @@
 source $::env(PLAN_DIR)/pins.tcl
 
 # The grid joins the bottom row's rail to each TopMetal1 strap by a via
-# stack whose Metal2 pad sits on the south edge, so south pins keep 1 um
+# stack whose Metal2 pad sits on the south edge, so south pins keep 2 um
 # clear of every strap that reaches it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_bottom [[$block getDieArea] yMin]
-set clearance [expr {1 * $dbu}]
+set clearance [expr {2 * $dbu}]
 set excluded {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {

@@ -78,6 +78,8 @@ proc scan_input_net {bterm} {
     return $net
 }
 
+# A scan output that the RTL ties low has no port buffer, so it gets one
+# beside its pin, and no port meets a flop's output directly
 proc scan_output_term {bterm} {
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
@@ -85,7 +87,17 @@ proc scan_output_term {bterm} {
             return [$inst findITerm A]
         }
     }
-    return $bterm
+    set block [ord::get_db_block]
+    regexp {\[([0-9]+)\]} [$bterm getName] -> index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_output_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_output_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm X] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
 }
 
 set block [ord::get_db_block]

@@ -49,6 +49,20 @@ stage  = "layout"
 reason = "scan flops replace plain ones in the synthesized database and are stitched after placement"
 
 # ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreadyout", "hresp"]
+reason = "the register slave has no wait state and no error response, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are word-aligned, so the byte address bits are not read, and NONSEQ and SEQ transfers are handled alike"
+
+# ==============================================================================
 # Crossings
 # ==============================================================================
 
