@@ -114,6 +114,7 @@ export TNS_END_PERCENT    = 100
 
 # Slew and capacitance are repaired against estimated wires, which read up to
 # a third below the sign-off extraction on long nets, so both keep 30% spare
+# (50% at global route, in its hook)
 export SLEW_MARGIN = 30
 export CAP_MARGIN  = 30
 
@@ -154,7 +155,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Global routing
 # ==============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/wire_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_post.tcl
 
 # ==============================================================================

@@ -177,15 +177,17 @@ def legal_placement(block):
     return True
 
 
-def wire_shapes(wire):
+def wire_shapes(wire, with_layers=False):
     shapes = []
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    while True:
-        shape = decoder.next()
-        if shape is None or shape is False:
-            break
-        shapes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            shape = segment.shape
+            corners = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            shapes.append((shape.getTechLayer(), corners) if with_layers else corners)
     return shapes
 
 
@@ -421,7 +423,7 @@ def check_chains(checker, block):
                 inst = iterm.getInst()
                 if iterm.getMTerm().getName() == "SCE":
                     reached.add(inst.getName())
-                elif not iterm.isOutputSignal() and re.match(r"sg13g2_(buf|inv)", inst.getMaster().getName()):
+                elif not iterm.isOutputSignal() and re.match(r"sg13g2_(buf|inv|dlygate)", inst.getMaster().getName()):
                     output = [term for term in inst.getITerms() if term.isOutputSignal()][0]
                     if output.getNet() is not None:
                         frontier.append(output.getNet())
@@ -459,13 +461,7 @@ def check_layers(checker, block, config_path, fastroute_path):
                 if any(name in CHIP_LAYERS or name.startswith("TopVia2") for name in names):
                     chip += 1
         if net.getWire() is not None and not net.isSpecial():
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(net.getWire())
-            while True:
-                shape = decoder.next()
-                if shape is None or shape is False:
-                    break
-                layer = shape.getTechLayer()
+            for layer, corners in wire_shapes(net.getWire(), with_layers=True):
                 if layer is not None and layer.getName() not in SIGNAL_LAYERS \
                         and not layer.getName().startswith("Via"):
                     upper += 1
