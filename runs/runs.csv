@@ -6,3 +6,7 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 004_keepout_rail,detailed placement (failed at grid check),not run,not run,not run,not run,not run,not run,PSM-0069: rail under the keep-out dropped; RTL from a working tree
 005_base_place,detailed placement,0.328,0.000,-0.576,0,not run,523026,slow corner at 7.575 ns; 7.273 ns: WNS 0.026 TNS 0.000; RTL at d269341; hold with ideal clocks before the tree
 006_base_place_776a48f,detailed placement,0.334,0.000,-0.583,0,not run,520916,slow corner at 7.575 ns; 7.273 ns: WNS 0.032 TNS 0.000 with 113 endpoints under 0.30 ns; RTL at 776a48f; 34569 placed cells; hold with ideal clocks before the tree
+007_clock_tree,clock tree (trials),not run,not run,not run,not run,not run,not run,trial trees compared at the typical corner; see the record
+008_first_route,signoff (routed and GDS),-0.195,-0.195,-0.089,0,not run,not run,tree of run 007; first signoff run stopped in DRC; six flow faults found and fixed
+009_extraction_gap,signoff (routed and GDS),-0.796,-3.274,-0.018,0,0,556979,RTL 3f84593; 14 setup endpoints miss at the slow corner; wire estimate gap found
+010_run_of_record,signoff (routed and GDS),-0.255,-0.255,0.087,0,0,587795,RTL 18d9bcd and flow 8013e36; whole signoff run: FAIL on 1 setup endpoint and 4 capacitance pins; 27 checks passed; hold at fast corner; DRC and LVS clean
