@@ -193,11 +193,16 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-# The flow through global placement, held to the floorplan and scan targets
+# The flow through global placement, held to the floorplan and scan targets.
+# A failing item passes only while signoff/pending lists it as floorplan_NAME.
 .PHONY: ci-flow
 ci-flow: global-place
+	mkdir -p build/checks; status=0; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb \
-	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl
+	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl \
+	    > build/checks/floorplan_gp.log 2>&1 || status=$$?; \
+	cat build/checks/floorplan_gp.log; \
+	python3 scripts/pending_gate.py build/checks/floorplan_gp.log floorplan --status $$status
 
 # Reference model tests
 .PHONY: model-test
