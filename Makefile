@@ -171,12 +171,15 @@ layout-picture:
 # The whole level from its sources to GDS, then the sign-off command and the
 # project's own checks. Every check runs whatever the others give, a missing
 # check fails, and only SIGNOFF PASS passes (OPEN lists what is pending).
+# SIGNOFF_ARGS=--record makes it the run of record.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) place
 	$(MAKE) gds
 	mkdir -p build/signoff; status=0; \
-	signoff run signoff/gsq.toml 2>&1 | tee build/signoff/gsq.log; \
+	signoff run signoff/gsq.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq.log; \
 	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb \
 	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl || status=1; \

@@ -87,8 +87,9 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_ROOT)/pins.tcl
 
 # Every stage that repairs estimates the slow corner's wires as sign-off
-# extracts them (the detailed placement and tree hooks source it too)
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/wire_rc.tcl
+# extracts them (the detailed placement, tree and global-route hooks source
+# it too). Global placement keeps the platform's figures: its timing weights
+# need no more, and the cells it adds count against the utilization target.
 export PRE_RESIZE_TCL        = $(FLOW_ROOT)/wire_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_ROOT)/place_repair.tcl

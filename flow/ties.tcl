@@ -37,7 +37,10 @@ proc share_ties {} {
 
         set prefix [string map {sg13g2_tielo tie_low sg13g2_tiehi tie_high} $master_name]
         set index 0
-        foreach group [split_by_location $loads 8] {
+        # A group spans 100 um at most, so that no tie serves macro pins on
+        # both sides of a macro row (a queue and a vertex-array bit mask broke
+        # the SRAM pins' slew limit that way)
+        foreach group [split_by_location $loads 8 [expr {100 * [$block getDbUnitsPerMicron]}]] {
             # Verilog keeps instances and nets in one name space, so the net
             # of a tie cell never takes the cell's name
             while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_output_$index] ne "NULL"} {
@@ -73,11 +76,9 @@ proc tie_load_location {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Halve along the wider side until each group has at most limit loads
-proc split_by_location {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
+# Halve along the wider side until each group has at most limit loads and,
+# where a span is given, spans at most that many database units
+proc split_by_location {loads limit {span 0}} {
     set xs {}
     set ys {}
     foreach load $loads {
@@ -86,9 +87,13 @@ proc split_by_location {loads limit} {
     }
     set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$span > 0 && max($x_span, $y_span) > $span}]
+    if {[llength $loads] <= $limit && !($wide && [llength $loads] > 1)} {
+        return [list $loads]
+    }
     set axis [expr {$x_span >= $y_span ? 0 : 1}]
     set sorted [lsort -integer -index [list 0 $axis] $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_by_location [lrange $sorted $half end] $limit]]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_by_location [lrange $sorted $half end] $limit $span]]
 }
