@@ -12,10 +12,14 @@ foreach library $libraries($corner) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# One period a session too: the SDC is read before the parasitics, since a
-# load set after them is timed wrongly until they are read again
+# One period a session too. The functional constraints are read as sign-off
+# reads them, with the mean clock arrival taken on the extracted parasitics,
+# and the parasitics are read again after them, since a load set after the
+# first reading is timed wrongly until then.
 set period $::env(GSQ_CORE_PERIOD)
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
+read_spef $::env(GSQ_SPEF)
 source $::env(GSQ_SDC)
 read_spef $::env(GSQ_SPEF)
 set margin 0.30
