@@ -122,7 +122,7 @@ SPEF_DIR    ?=
 .PHONY: clock-report
 clock-report:
 	for corner in slow typ fast; do \
-	    spef=$(if $(SPEF_DIR),$(SPEF_DIR)/$$(ls $(SPEF_DIR) | grep "^$${corner}" | head -1)); \
+	    spef=$(if $(SPEF_DIR),$(SPEF_DIR)/$$(ls $(SPEF_DIR) | grep "^$${corner}.*\.spef$$" | head -1)); \
 	    $(call ORFS_RUN,flow/report_clocks.tcl,$(CLOCK_STAGE)_clocks_$$corner) \
 	        GSQ_STAGE=$(CLOCK_STAGE) GSQ_CORNER=$$corner GSQ_SPEF=$$spef || exit 1; \
 	done
