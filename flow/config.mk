@@ -126,12 +126,14 @@ export CAP_MARGIN  = 30
 # Liberty's fanout limit of 8 binds the tree: eight sinks a leaf at most, and
 # trunk buffers every 200 um. Obstruction-aware buffer placement pulled leaf
 # buffers hundreds of microns from their registers beside the SRAM rows, so
-# it is off and the legalizer moves buffers off the macros. CTS_ARGS replaces
-# every stock flag, so all are given.
+# it is off and the legalizer moves buffers off the macros. The tree's nets
+# get no non-default rule: with one, timing repair at global route crashed
+# (signal 11) right after the router dropped the rule on clk_core to ease
+# congestion. CTS_ARGS replaces every stock flag, so all are given.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                   -distance_between_buffers 200 -buf_list sg13g2_buf_8 \
-                  -no_obstruction_aware
+                  -no_obstruction_aware -apply_ndr none
 
 # The SRAM clock pins leave the tree before it is built and join it after
 export PRE_CTS_TCL  = $(FLOW_ROOT)/cts_pre.tcl
