@@ -79,7 +79,7 @@ $(RESULTS)/3_place.odb:
 
 $(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/ties.tcl flow/wire_rc.tcl))
 $(eval $(call stage_inputs,grt,$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/fastroute.tcl flow/make_tracks.tcl flow/wire_rc.tcl flow/grt_pre.tcl flow/grt_post.tcl))
-$(eval $(call stage_inputs,route,$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)))
+$(eval $(call stage_inputs,route,$(RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/route_post.tcl))
 $(eval $(call stage_inputs,final,$(RESULTS)/5_route.odb $(FLOW_SETTINGS)))
 $(eval $(call stage_inputs,gds,$(RESULTS)/6_final.odb $(FLOW_SETTINGS)))
 

@@ -85,6 +85,7 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # ==============================================================================
 
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_ROOT)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/pin_blockages.tcl
 
 # Every stage that repairs estimates the slow corner's wires as sign-off
 # extracts them (the detailed placement, tree and global-route hooks source
@@ -164,6 +165,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_post.tcl
 # ==============================================================================
 # Detailed routing and fill
 # ==============================================================================
+
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/route_post.tcl
 
 # Plain fill cells only: the kit's decap cells break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
