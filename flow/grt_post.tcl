@@ -29,8 +29,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Detailed routing starts only with setup nearly met at these estimates
-set setup_floor -0.05
+# Detailed routing starts only with setup nearly met at these estimates:
+# within 2% of the core period. The global-route estimate reads short nets
+# at up to 2.4 times their extracted capacitance at the slow corner (median
+# of the nets under 5 fF), and a base at -0.001 ns here signed off at
+# +0.066 ns (run 012).
+set setup_floor -0.15
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst < $setup_floor} {
     utl::error FLW 973 "Setup WNS [format %.3f $worst] ns at global route is below $setup_floor ns; detailed routing is not started."
