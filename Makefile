@@ -181,7 +181,7 @@ signoff:
 	mkdir -p build/signoff; status=0; \
 	signoff run signoff/gsq.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq.log; \
 	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb \
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --placed $(RESULTS)/3_3_place_gp.odb \
 	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl || status=1; \
 	scripts/run_xcheck.sh || status=1; \
 	if [ -x scripts/run_scan_shift.sh ]; then \

@@ -66,6 +66,7 @@ def parse_arguments():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--fastroute", required=True)
+    parser.add_argument("--placed", help="globally placed database, where utilization is judged")
     return parser.parse_args()
 
 
@@ -97,7 +98,7 @@ def check_outline(checker, block, plan, dbu):
     return die
 
 
-def check_utilization(checker, block, plan, dbu):
+def check_utilization(checker, block, plan, dbu, judged=True):
     rows = sum((row.getBBox().xMax() - row.getBBox().xMin()) * (row.getBBox().yMax() - row.getBBox().yMin())
                for row in block.getRows()) / dbu / dbu
     netlist = 0.0
@@ -114,9 +115,12 @@ def check_utilization(checker, block, plan, dbu):
     utilization = 100.0 * (netlist + repair) / rows if rows else 0.0
     checker.result("free area", rows > 0 and abs(rows - plan["free_area_um2"]) <= 0.005 * plan["free_area_um2"],
                    f"{rows:.0f} um2 of rows, plan {plan['free_area_um2']:.0f} um2")
-    checker.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"{utilization:.1f}% of the free area ({netlist + repair:.0f} um2 of placed cells), "
-                   f"target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    figure = f"{utilization:.1f}% of the free area ({netlist + repair:.0f} um2 of placed cells)"
+    if judged:
+        checker.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                       f"{figure}, target {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    else:
+        print(f"INFO  {'utilization':<24} {figure}, judged at global placement")
     print(f"INFO  {'netlist cells':<24} {netlist:.0f} um2, {100.0 * netlist / rows:.1f}% of the free area; "
           f"{repair:.0f} um2 of repair buffers; outline set by {plan.get('outline_limit', 'utilization')}")
 
@@ -484,7 +488,17 @@ def main():
     checker = Checker()
 
     die = check_outline(checker, block, plan, dbu)
-    check_utilization(checker, block, plan, dbu)
+
+    # The target holds the placed design, before the tree and its repairs
+    if arguments.placed:
+        placed_database = odb.dbDatabase.create()
+        odb.read_db(placed_database, arguments.placed)
+        placed_block = placed_database.getChip().getBlock()
+        print(f"INFO  {'placed database':<24} {arguments.placed}")
+        check_utilization(checker, placed_block, plan, dbu)
+        check_utilization(checker, block, plan, dbu, judged=False)
+    else:
+        check_utilization(checker, block, plan, dbu)
     check_keepout(checker, block, die, dbu)
     check_halos(checker, block, plan, dbu)
     check_macros(checker, block, plan, dbu)

@@ -7,7 +7,8 @@
 """Reads the output of an own check whose lines start with PASS or FAIL and a
 name, and exits 0 only if every failing name is listed in signoff/pending
 under PREFIX_NAME (spaces as underscores). A check that printed no PASS or
-FAIL line, or that exited non-zero with no FAIL line, fails."""
+FAIL line, or that exited non-zero with no FAIL line, fails, and so does a
+listed PREFIX_ row under which nothing failed."""
 
 import argparse
 import re
@@ -55,8 +56,15 @@ def main():
             print(f"FAIL  {name:<24} not listed in {arguments.pending} as {key}")
             unlisted += 1
 
-    print(f"pending_gate: {len(results)} items, {len(failures)} failed, {unlisted} not listed")
-    return 1 if unlisted else 0
+
+    # A listed row under which nothing fails must go
+    failed_keys = {arguments.prefix + "_" + re.sub(r"\W+", "_", name).strip("_") for name in failures}
+    stale = sorted(key for key in listed if key.startswith(arguments.prefix + "_") and key not in failed_keys)
+    for key in stale:
+        print(f"FAIL  {key:<24} listed in {arguments.pending}, but nothing under it fails")
+
+    print(f"pending_gate: {len(results)} items, {len(failures)} failed, {unlisted} not listed, {len(stale)} stale")
+    return 1 if unlisted or stale else 0
 
 
 if __name__ == "__main__":
