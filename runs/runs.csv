@@ -11,3 +11,4 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 009_extraction_gap,signoff (routed and GDS),-0.796,-3.274,-0.018,0,0,556979,RTL 3f84593; 14 setup endpoints miss at the slow corner; wire estimate gap found
 010_run_of_record,signoff (routed and GDS),-0.255,-0.255,0.087,0,0,587795,RTL 18d9bcd and flow 8013e36; whole signoff run: FAIL on 1 setup endpoint and 4 capacitance pins; 27 checks passed; hold at fast corner; DRC and LVS clean
 011_setup_met,signoff (routed and GDS),0.138,0.000,0.096,0,0,589188,RTL 18d9bcd and flow bd6539e; setup met at every corner; FAIL on 3 SRAM bit-mask pins over their slew limit at typ and fast and on 2 stale pending rows; 7.273 ns: WNS -0.043 with 163 endpoints under 0.30 ns
+012_tie_span,signoff (routed and GDS),0.066,not kept,not kept,0,1,not kept,flow 815180f; logs not kept; figures as quoted by commits 6570199 323666c 12af05b; one Metal2 spacing miss at hrdata[4]; repair at global route crashed once with the tree rule
