@@ -122,7 +122,9 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer first stage takes its D input straight from a flop of the
-# other clock. No chain may end on one, since its output must feed only the
+# other clock, and a reset synchronizer's first stage takes a tie cell, since
+# only a flop that an asynchronous reset clears keeps a constant D through
+# synthesis. No chain may end on either, since its output must feed only the
 # second stage outside shift.
 foreach port {clk_core hclk} {
     foreach flop [dict get $domains $port] {
@@ -133,12 +135,18 @@ foreach port {clk_core hclk} {
         }
         foreach iterm [$net getITerms] {
             set source [$iterm getInst]
-            if {[$iterm isOutputSignal] && [info exists clock($source)] && $clock($source) ne $port} {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            if {[info exists clock($source)] && $clock($source) ne $port} {
+                lappend first_stages $inst
+            } elseif {[string match sg13g2_tie* [[$source getMaster] getName]]} {
                 lappend first_stages $inst
             }
         }
     }
 }
+utl::info FLW 944 "Scan chains: [llength $first_stages] synchronizer first stages kept off the chain ends."
 
 # ==============================================================================
 # Chains: 0 to 6 on clk_core in strips west to east, 7 on hclk
