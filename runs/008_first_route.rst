@@ -1,6 +1,6 @@
-==============================
+====================================
 008 First routed base and its faults
-==============================
+====================================
 
 The tree of run 007 was routed with ``make grt route final gds`` on 8 threads
 and taken through a first ``signoff run signoff/gsq.toml``. The route was

@@ -16,23 +16,27 @@ those.
 The run met three faults on its way to a clean sign-off layout. Each is
 listed below with the change that followed.
 
-======================================  ==========================================
-Finding                                 Change
-======================================  ==========================================
-Timing repair at global route crashed   The tree is built with ``-apply_ndr none``
-(signal 11) right after the router      (``flow/config.mk``), as ``signoff help
-dropped the tree's non-default rule     closing`` advises for ODB-0445 after the
-on ``clk_core`` to ease congestion      tree
-One Metal2 spacing miss beside          A hard placement blockage 4 um deep along
-``hrdata[4]``: a tie cell in the        each edge's pin span
-south edge row left the router no       (``flow/pin_blockages.tcl``), and the
-room between its pin and the port       route stage stops on any violation that
-                                        the router leaves (``flow/route_post.tcl``)
-Global route read setup at -0.001 ns,   The gate before detailed routing moves
-and the same base signed off at         from -0.05 ns to -0.15 ns at global
-+0.066 ns: the global-route estimate    route, 2% of the period
-reads short nets pessimistically        (``flow/grt_post.tcl``)
-======================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding
+     - Change
+   * - Timing repair at global route crashed (signal 11) right after the
+       router dropped the tree's non-default rule on ``clk_core`` to ease
+       congestion.
+     - The tree is built with ``-apply_ndr none`` (``flow/config.mk``).
+   * - One Metal2 spacing miss beside ``hrdata[4]``. A tie cell in the
+       south edge row left the router no room between its pin and the
+       port.
+     - A hard placement blockage 4 um deep along each edge's pin span
+       (``flow/pin_blockages.tcl``). The route stage stops on any
+       violation that the router leaves (``flow/route_post.tcl``).
+   * - Global route read setup at -0.001 ns, and the same base signed off
+       at +0.066 ns. The global-route estimate reads short nets
+       pessimistically.
+     - The gate before detailed routing moves from -0.05 ns to -0.15 ns at
+       global route, 2% of the period (``flow/grt_post.tcl``).
 
 2. Not recorded
 ===============
