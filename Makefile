@@ -159,6 +159,20 @@ routed-report:
 	  cat $(REPORTS)/6_routed_timing_*_*.rpt; } > $(REPORTS)/6_routed_timing.rpt
 	cat $(REPORTS)/6_routed_timing.rpt
 
+# Hand-off views: GDS, LEF, netlist and functional SDC, and a Liberty model
+# and the sign-off SPEF of each corner, one session a corner
+SPEF_TYP    ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/typ*.spef))
+VIEWS       := $(PROJECT_ROOT)/build/handoff/$(VARIANT)
+
+.PHONY: views
+views:
+	test -f "$(SPEF_SLOW)" -a -f "$(SPEF_TYP)" -a -f "$(SPEF_FAST)" || \
+	    { echo "views: no sign-off SPEF under $(SIGNOFF_OUT)/parasitics; run signoff timing first"; exit 1; }
+	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_slow) GSQ_CORNER=slow GSQ_SPEF=$(SPEF_SLOW) GSQ_VIEWS_DIR=$(VIEWS)
+	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_typ) GSQ_CORNER=typ GSQ_SPEF=$(SPEF_TYP) GSQ_VIEWS_DIR=$(VIEWS)
+	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_fast) GSQ_CORNER=fast GSQ_SPEF=$(SPEF_FAST) GSQ_VIEWS_DIR=$(VIEWS)
+	ls -l $(VIEWS)
+
 # Small picture of the routed GDS
 .PHONY: layout-picture
 layout-picture:
