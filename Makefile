@@ -179,14 +179,25 @@ layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 
 # ==============================================================================
+# Timing ECO of the 137.5 MHz revision
+# ==============================================================================
+
+include flow/eco.mk
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# The whole level from its sources to GDS, then the sign-off command and the
-# project's own checks. Every check runs whatever the others give, a missing
-# check fails, and only SIGNOFF PASS passes (OPEN lists what is pending).
-# SIGNOFF_ARGS=--record makes it the run of record.
+# The whole level from its sources to GDS, the sign-off command and the
+# project's own checks, then the ECO round on the routed base, its own
+# sign-off and the same checks on its database. Every check runs whatever the
+# others give, a missing check fails, and only SIGNOFF PASS passes (OPEN
+# lists what is pending). SIGNOFF_ARGS=--record makes it the run of record.
 SIGNOFF_ARGS ?=
+
+floorplan_check = openroad -python -exit scripts/check_floorplan.py $(1)/6_final.odb \
+    --placed $(RESULTS)/3_3_place_gp.odb --plan $(PLAN)/floorplan.json \
+    --config flow/config.mk --fastroute flow/fastroute.tcl
 
 .PHONY: signoff
 signoff:
@@ -195,14 +206,16 @@ signoff:
 	mkdir -p build/signoff; status=0; \
 	signoff run signoff/gsq.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq.log; \
 	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --placed $(RESULTS)/3_3_place_gp.odb \
-	    --plan $(PLAN)/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl || status=1; \
+	$(call floorplan_check,$(RESULTS)) || status=1; \
 	scripts/run_xcheck.sh || status=1; \
-	if [ -x scripts/run_scan_shift.sh ]; then \
-	    scripts/run_scan_shift.sh || status=1; \
-	else \
-	    echo "MISSING scripts/run_scan_shift.sh: the scan shift simulation did not run"; status=1; \
-	fi; \
+	scripts/run_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) eco ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) eco-final || status=1; \
+	$(MAKE) eco-check || status=1; \
+	signoff run signoff/gsq_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq_eco.log; \
+	tail -1 build/signoff/gsq_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(call floorplan_check,$(ECO_RESULTS)) || status=1; \
+	SCAN_OUT=build/scan-eco scripts/run_scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: PASSED"; fi; \
 	exit $$status
 

@@ -1,0 +1,122 @@
+# ==============================================================================
+# gsq_eco.toml
+# Sign-off configuration of the 137.5 MHz ECO revision
+# ==============================================================================
+
+include = "signoff/gsq.limits.toml"
+design  = "design.json"
+
+# The ECO revision keeps the frozen netlist of the base: its synthesized
+# netlist is the reference of the equivalence check, and the swap to scan
+# flops, which lives only in the database, is listed under [[inserted]].
+[files]
+synth = "build/flow/results/ihp-sg13g2/gsq/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/gsq/eco137/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/gsq/eco137/6_final.gds"
+
+# ==============================================================================
+# Frozen base
+# ==============================================================================
+
+# Timing ECO rounds on the routed base may only resize and buffer, and add
+# cells where the legalizer finds room. Macros, pins, the outline and the
+# clock tree's cells and sinks stay as the base placed them.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/gsq/base/6_final.odb"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "timing ECO of the routed base from 132 to 137.5 MHz, with function unchanged"
+
+# ==============================================================================
+# Targets of the revision
+# ==============================================================================
+
+# clk_core at 137.5 MHz
+[[goal]]
+figure = "period_clk_core_ns"
+max    = 7.273
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/gsq_func.sdc"]
+vars = { GSQ_CORE_PERIOD = "7.273" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/gsq_shift.sdc"]
+
+# ==============================================================================
+# Memories
+# ==============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain ones in the synthesized database and are stitched after placement"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreadyout", "hresp"]
+reason = "the register slave has no wait state and no error response, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are word-aligned, so the byte address bits are not read, and NONSEQ and SEQ transfers are handled alike"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+# Shift mode: test_mode hands rst_n straight to the core flops, and the
+# tester changes it only with both clocks stopped
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "reset from the pin through the test bypass; the tester changes it with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.config_request", "u_ahb.config_ack", "u_ahb.status_request", "u_ahb.status_ack"]
+reason = "request and acknowledge levels of the two handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.config_hold_*", "u_ahb.status_hold_*"]
+reason = "holding registers, stable from the request until the acknowledge; the far side captures them on its synchronized request"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+[power]
+workload = "test=workload +period_ns=7.273"
+mode     = "func"
