@@ -13,3 +13,4 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 011_setup_met,signoff (routed and GDS),0.138,0.000,0.096,0,0,589188,RTL 18d9bcd and flow bd6539e; setup met at every corner; FAIL on 3 SRAM bit-mask pins over their slew limit at typ and fast and on 2 stale pending rows; 7.273 ns: WNS -0.043 with 163 endpoints under 0.30 ns
 012_tie_span,signoff (routed and GDS),0.066,not kept,not kept,0,1,not kept,flow 815180f; logs not kept; figures as quoted by commits 6570199 323666c 12af05b; one Metal2 spacing miss at hrdata[4]; repair at global route crashed once with the tree rule
 013_clean_checkout,signoff (routed and GDS),0.369,0.000,0.087,0,0,574207,clean clone of 12af05b (RTL 18d9bcd); FAIL on crossings: scan chain 2 ended on the reset synchronizer first stage; floorplan check judged utilization on the final layout (57.7%); GP 52.1%
+014_eco_trial,ECO round (routed and GDS),0.115,0.000,0.101,0,0,not read,ECO at 7.273 ns on run 011 base; 1 buffer added of a cap of 1576; sign-off extraction of the ECO database; base -0.043 at 7.273 ns
