@@ -51,7 +51,10 @@ Channel S now gets one too (``flow/cts_pre.tcl``, commit 26d23d4): its
 ungated registers move to a net of their own, driven by a buffer placed
 where the vertical channel opens into channel S, so that the tree reaches
 them straight down the vertical channel and builds their subtree inside
-the channel.
+the channel. The tree and global route were run again with it on this
+run's placement, in a variant of their own. At the global-route estimate
+the leaves of the port registers then lay from -0.137 to +0.069 ns of the
+register mean, against up to +0.514 ns before, and setup read +0.071 ns.
 
 3. Figures
 ==========
