@@ -1036,14 +1036,15 @@ specification's and are locked.
 -----------
 
 The clocks of each mode are given below. The setup uncertainty is 3% of the
-period, and the hold uncertainty is 50 ps.
+base period, and the hold uncertainty is 50 ps. The limits hold the setup
+uncertainty of ``clk_core`` at 0.228 ns in both revisions, so the ECO
+revision keeps it rather than taking 3% of its own period.
 
 =======  ====================  ==========  ==========  ===========  ===========
 Mode     Clock                 Base        ECO         Setup        Hold
                                period      period      uncertainty  uncertainty
 =======  ====================  ==========  ==========  ===========  ===========
-func     ``clk_core``          7.575 ns    7.273 ns    0.228 ns,    0.05 ns
-                                                       0.218 ns
+func     ``clk_core``          7.575 ns    7.273 ns    0.228 ns     0.05 ns
 func     ``hclk``              10 ns       10 ns       0.30 ns      0.05 ns
 shift    ``clk_core``,         40 ns       40 ns       1.2 ns       0.05 ns
          ``hclk``
@@ -1131,18 +1132,53 @@ two registers.
 Figure                          Base        ECO         Loss
 ==============================  ==========  ==========  ==========
 period                          7.575 ns    7.273 ns    0.302 ns
-setup uncertainty               0.228 ns    0.218 ns    -0.010 ns
-period less uncertainty         7.347 ns    7.055 ns    0.292 ns
+setup uncertainty               0.228 ns    0.228 ns    0 ns
+period less uncertainty         7.347 ns    7.045 ns    0.302 ns
 ==============================  ==========  ==========  ==========
 
 A port path loses less, 0.156 ns on the DMA stream and 0.171 ns on the
 rasterizer port, because its external share shrinks with the period. The ECO
 may touch at most 4% of the standard-cell instances, about 1,320 at 33,000
 cells. A base repaired to zero slack would leave about 360 endpoints of the
-equal-depth lane paths within 0.29 ns of the faster period, and at a few
+equal-depth lane paths within 0.30 ns of the faster period, and at a few
 edits each the ECO would need 1,000 to 1,500 instances. A margin of 0.30 ns
-covers the loss of 0.292 ns, so those paths already meet 7.273 ns when the
-base is routed, and the ECO repairs only what routing and extraction move.
+nearly covers the loss of 0.302 ns, so those paths meet 7.273 ns or come
+within a few picoseconds of it when the base is routed, and the ECO repairs
+only what routing and extraction move.
+
+15.7 Clock trees
+----------------
+
+The trees are built after placement, one for ``clk_core`` and one for
+``hclk``. Liberty's fanout limit of 8 binds them, so each leaf buffer drives
+at most eight registers within a cluster of 60 um, and the trunk buffers,
+all ``sg13g2_buf_8``, stand at most 200 um apart. The trees' nets carry no
+non-default rule. The clock gates of section 11 are sinks of the
+``clk_core`` tree, and each gated net gets a subtree of its own.
+
+The macro rows divide the core into bands, and the vertical routing layers,
+Metal2 and Metal4, do not cross a macro. A branch that reaches a band
+across a row has to run round through an opening, and it arrives later
+than the tree builder estimates from straight wires. The two bands that
+hold port registers therefore get a root buffer of their own at their
+opening, which drives their ungated registers. The tree builder balances
+each root as one sink with a subtree below it. The roots are listed below.
+
+==============  =====================================  ======================
+Root            Placed                                 Drives
+==============  =====================================  ======================
+channel N       10 um east of the N2 row, at the       ungated registers of
+                channel's mid-height                   channel N
+channel S       in the opening between the two S2      ungated registers
+                macros, at the channel's mid-height    below the S2 row
+==============  =====================================  ======================
+
+The eight SRAM clock pins leave the ``clk_core`` net before the tree is
+built. Each is then driven by a chain of its own, one buffer every 250 um,
+from the tree buffer whose arrival comes nearest to 0.70 ns before the
+registers' mean arrival at the slow corner. The lead goes to the SRAM read
+path, the tightest path of most macros, and clears the SRAM input hold time
+of 0.80 ns at the slow corner, which no register's clock-to-output covers.
 
 16. The late change
 ===================
@@ -1184,7 +1220,7 @@ the ECO starts from. The limits of the ECO are given below.
 Limit                           ECO revision
 ==============================  ====================================
 ``clk_core`` period             7.273 ns
-setup uncertainty               0.218 ns
+setup uncertainty               0.228 ns
 DMA stream budget               3.273 ns
 rasterizer port budget          2.909 ns
 instances touched               at most 4% of the base, about 1,320
