@@ -179,7 +179,7 @@ layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 
 # ==============================================================================
-# Timing ECO of the 137.5 MHz revision
+# Closing round and timing ECO
 # ==============================================================================
 
 include flow/eco.mk
@@ -188,14 +188,15 @@ include flow/eco.mk
 # Sign-off
 # ==============================================================================
 
-# The whole level from its sources to GDS, the sign-off command and the
-# project's own checks, then the ECO round on the routed base, its own
-# sign-off and the same checks on its database. Every check runs whatever the
-# others give, a missing check fails, and only SIGNOFF PASS passes (OPEN
-# lists what is pending). SIGNOFF_ARGS=--record makes it the run of record.
+# The whole level from its sources to GDS, the closing round of the base,
+# the sign-off command and the project's own checks, then the ECO round on
+# the signed-off base, its own sign-off and the same checks on its database.
+# Every check runs whatever the others give, a missing check fails, and only
+# SIGNOFF PASS passes (OPEN lists what is pending). SIGNOFF_ARGS=--record
+# makes it the run of record.
 SIGNOFF_ARGS ?=
 
-floorplan_check = openroad -python -exit scripts/check_floorplan.py $(1)/6_final.odb \
+floorplan_check = openroad -python -exit scripts/check_floorplan.py $(ROUNDS)/$(1)/6_final.odb \
     --placed $(RESULTS)/3_3_place_gp.odb --plan $(PLAN)/floorplan.json \
     --config flow/config.mk --fastroute flow/fastroute.tcl
 
@@ -203,19 +204,19 @@ floorplan_check = openroad -python -exit scripts/check_floorplan.py $(1)/6_final
 signoff:
 	$(MAKE) place
 	$(MAKE) gds
+	$(MAKE) routed-spef
+	$(MAKE) close
 	mkdir -p build/signoff; status=0; \
 	signoff run signoff/gsq.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq.log; \
 	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(call floorplan_check,$(RESULTS)) || status=1; \
+	$(call floorplan_check,closed) || status=1; \
 	scripts/run_xcheck.sh || status=1; \
-	scripts/run_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) eco ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) eco-final || status=1; \
-	$(MAKE) eco-check || status=1; \
+	scripts/run_scan_shift.sh $(ROUNDS)/closed/6_final.odb || status=1; \
+	$(MAKE) eco || status=1; \
 	signoff run signoff/gsq_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq_eco.log; \
 	tail -1 build/signoff/gsq_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(call floorplan_check,$(ECO_RESULTS)) || status=1; \
-	SCAN_OUT=build/scan-eco scripts/run_scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(call floorplan_check,eco137) || status=1; \
+	SCAN_OUT=build/scan-eco scripts/run_scan_shift.sh $(ROUNDS)/eco137/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: PASSED"; fi; \
 	exit $$status
 

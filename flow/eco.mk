@@ -1,50 +1,59 @@
 # ==============================================================================
 # eco.mk
-# Timing ECO round for the 137.5 MHz revision
+# Closing and ECO rounds on the routed base
 # ==============================================================================
 
-# The round starts from the routed base and the sign-off extraction of it
-ECO_VARIANT   ?= eco137
-ECO_BASE      := $(FLOW_BUILD)/results/ihp-sg13g2/gsq/base
-ECO_RESULTS   := $(FLOW_BUILD)/results/ihp-sg13g2/gsq/$(ECO_VARIANT)
-ECO_PERIOD    ?= 7.273
-ECO_SPEF_DIR  ?= $(PROJECT_ROOT)/build/signoff/eco-base/parasitics
-ECO_SPEF_SLOW ?= $(firstword $(wildcard $(ECO_SPEF_DIR)/slow*.spef))
-ECO_SPEF_FAST ?= $(firstword $(wildcard $(ECO_SPEF_DIR)/fast*.spef))
+# A round starts from a routed database and the sign-off extraction of it,
+# and writes 6_1_fill of a variant of its own. The closing round repairs
+# the routed base at 7.575 ns into the signed-off base revision, and the ECO
+# round takes that to 7.273 ns.
+ROUNDS        := $(FLOW_BUILD)/results/ihp-sg13g2/gsq
+ROUTED_SPEF   := $(PROJECT_ROOT)/build/signoff/gsq-routed/parasitics
+CLOSED_SPEF   := $(SIGNOFF_OUT)/parasitics
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-           WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+ROUND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+             WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+
+# One round: $(1) start variant, $(2) round variant, $(3) period, $(4) SPEF folder
+define timing_round
+	test -f "$(ROUNDS)/$(1)/6_final.odb" || \
+	    { echo "round: no routed database at $(ROUNDS)/$(1)/6_final.odb"; exit 1; }
+	slow=$$(ls $(4)/slow*.spef 2> /dev/null | head -1); \
+	fast=$$(ls $(4)/fast*.spef 2> /dev/null | head -1); \
+	test -n "$$slow" -a -n "$$fast" || \
+	    { echo "round: no sign-off SPEF of $(1) under $(4)"; exit 1; }; \
+	test "$$slow" -nt "$(ROUNDS)/$(1)/6_final.odb" -a "$$fast" -nt "$(ROUNDS)/$(1)/6_final.odb" || \
+	    { echo "round: the SPEF under $(4) is older than $(1)"; exit 1; }; \
+	$(ROUND_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_timing.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_timing GSQ_ECO_BASE=$(ROUNDS)/$(1) GSQ_CORE_PERIOD=$(3) \
+	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast
+	$(ROUND_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
+	cp $(ROUNDS)/$(2)/6_1_fill.sdc $(ROUNDS)/$(2)/6_final.sdc
+	openroad -python -exit scripts/check_eco_cap.py $(ROUNDS)/$(1)/6_final.odb $(ROUNDS)/$(2)/6_final.odb
+endef
 
 # ==============================================================================
-# ECO round, final database and check
+# Closing round of the base revision
 # ==============================================================================
 
-# Sign-off extraction of the base, one SPEF a corner
-.PHONY: eco-spef
-eco-spef:
-	signoff run signoff/gsq.toml --only timing --out build/signoff/eco-base
+# Sign-off extraction of the routed base, one SPEF a corner
+# The routed base can miss a limit that the closing round repairs, so the
+# timing verdict is reported and the round checks for the extraction itself
+.PHONY: routed-spef
+routed-spef:
+	signoff run signoff/gsq.toml --only timing -D stage=base --out build/signoff/gsq-routed || \
+	    echo "routed-spef: the routed base fails timing before its closing round"
 
-# One round, written as 6_1_fill of the ECO variant
+.PHONY: close
+close:
+	$(call timing_round,base,closed,7.575,$(ROUTED_SPEF))
+
+# ==============================================================================
+# ECO round of the 137.5 MHz revision
+# ==============================================================================
+
+# Starts from the signed-off base and its whole sign-off run's extraction
 .PHONY: eco
 eco:
-	test -f "$(ECO_BASE)/6_final.odb" || \
-	    { echo "eco: no routed base at $(ECO_BASE)/6_final.odb"; exit 1; }
-	test -f "$(ECO_SPEF_SLOW)" -a -f "$(ECO_SPEF_FAST)" || \
-	    { echo "eco: no sign-off SPEF of the base under $(ECO_SPEF_DIR); run make eco-spef first"; exit 1; }
-	test "$(ECO_SPEF_SLOW)" -nt "$(ECO_BASE)/6_final.odb" -a "$(ECO_SPEF_FAST)" -nt "$(ECO_BASE)/6_final.odb" || \
-	    { echo "eco: the SPEF under $(ECO_SPEF_DIR) is older than the base; run make eco-spef again"; exit 1; }
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing \
-	    GSQ_ECO_BASE=$(ECO_BASE) GSQ_CORE_PERIOD=$(ECO_PERIOD) \
-	    GSQ_SPEF_SLOW=$(ECO_SPEF_SLOW) GSQ_SPEF_FAST=$(ECO_SPEF_FAST)
-
-# Final database, netlist and GDS by the stock steps
-.PHONY: eco-final
-eco-final:
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-
-# Instances touched against the cap, and the power grid unchanged
-.PHONY: eco-check
-eco-check:
-	openroad -python -exit scripts/check_eco_cap.py $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	$(call timing_round,closed,eco137,7.273,$(CLOSED_SPEF))

@@ -6,12 +6,29 @@
 include = "signoff/gsq.limits.toml"
 design  = "design.json"
 
+# The signed-off base is the closing round's database. The routed base
+# before it is timed with -D stage=base, for the extraction that the round
+# starts from.
+[vars]
+stage = "closed"
+
 # The flow writes the synthesized netlist before the scan swap, which lives
 # only in its database; the swap is listed under [[inserted]].
 [files]
 synth = "build/flow/results/ihp-sg13g2/gsq/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/gsq/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/gsq/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/gsq/$stage/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/gsq/$stage/6_final.gds"
+
+# ==============================================================================
+# Closing round
+# ==============================================================================
+
+# The closing round repairs the last misses of the routed base on its
+# sign-off extraction, by resizing and buffering only
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/gsq/base/6_final.odb"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "closing round of the routed base at 132 MHz, with function unchanged"
 
 # ==============================================================================
 # Modes

@@ -18,11 +18,11 @@ gds   = "build/flow/results/ihp-sg13g2/gsq/eco137/6_final.gds"
 # Frozen base
 # ==============================================================================
 
-# Timing ECO rounds on the routed base may only resize and buffer, and add
-# cells where the legalizer finds room. Macros, pins, the outline and the
+# Timing ECO rounds on the signed-off base may only resize and buffer, and
+# add cells where the legalizer finds room. Macros, pins, the outline and the
 # clock tree's cells and sinks stay as the base placed them.
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/gsq/base/6_final.odb"
+start  = "build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "timing ECO of the routed base from 132 to 137.5 MHz, with function unchanged"
 

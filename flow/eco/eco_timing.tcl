@@ -100,11 +100,10 @@ foreach net [$block getNets] {
     }
     lappend held_nets $net
     foreach iterm [$net getITerms] {
-        dict set held_cells [$iterm getInst] 1
+        if {[$iterm isOutputSignal]} {
+            dict set held_cells [$iterm getInst] 1
+        }
     }
-}
-foreach cell [all_registers -cells] {
-    dict set held_cells [sta::sta_to_db_inst $cell] 1
 }
 foreach net $held_nets {
     $net setDoNotTouch 1
@@ -112,7 +111,13 @@ foreach net $held_nets {
 foreach inst [dict keys $held_cells] {
     $inst setDoNotTouch 1
 }
-utl::info FLW 1002 "Held: [llength $held_nets] clock nets, [dict size $held_cells] cells on them or registers."
+
+# Registers are sinks of the tree and stay at their size, since a resized
+# register changes its clock pin and the leaf net would be rerouted. They
+# are kept by their masters rather than held: the resizer cannot buffer in
+# front of a held cell's data pin (RSZ-3009 on a scan-in hold repair).
+set_dont_use [get_lib_cells {sg13g2_sdf* sg13g2_df*}]
+utl::info FLW 1002 "Held: [llength $held_nets] clock nets and the [dict size $held_cells] cells that drive them."
 
 # ==============================================================================
 # Repair
