@@ -188,6 +188,8 @@ include flow/eco.mk
 # Sign-off
 # ==============================================================================
 
+# The chains are stitched in the base flow and kept by both rounds, so the
+# scan shift of a round's database compares the base's chain report.
 # The whole level from its sources to GDS, the closing round of the base,
 # the sign-off command and the project's own checks, then the ECO round on
 # the signed-off base, its own sign-off and the same checks on its database.
@@ -211,12 +213,13 @@ signoff:
 	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(call floorplan_check,closed) || status=1; \
 	scripts/run_xcheck.sh || status=1; \
-	scripts/run_scan_shift.sh $(ROUNDS)/closed/6_final.odb || status=1; \
+	SCAN_REPORT=$(REPORTS)/3_scan_chains.rpt scripts/run_scan_shift.sh $(ROUNDS)/closed/6_final.odb || status=1; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/gsq_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq_eco.log; \
 	tail -1 build/signoff/gsq_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(call floorplan_check,eco137) || status=1; \
-	SCAN_OUT=build/scan-eco scripts/run_scan_shift.sh $(ROUNDS)/eco137/6_final.odb || status=1; \
+	SCAN_OUT=build/scan-eco SCAN_REPORT=$(REPORTS)/3_scan_chains.rpt \
+	    scripts/run_scan_shift.sh $(ROUNDS)/eco137/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: PASSED"; fi; \
 	exit $$status
 
