@@ -16,3 +16,4 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 014_eco_trial,ECO round (routed and GDS),0.115,0.000,0.101,0,0,not read,ECO at 7.273 ns on run 011 base; 1 buffer added of a cap of 1576; sign-off extraction of the ECO database; base -0.043 at 7.273 ns
 015_port_skew,signoff (routed and GDS),0.596,0.000,0.067,0,0,574092,clean clone of 50f6208 (RTL 18d9bcd); FAIL on clocks: port skew 0.687 ns over 0.5 at channel S registers reached round the S2 row; all other checks and own checks passed
 016_hold_scan_in,signoff (routed and GDS),0.431,0.000,-0.027,0,0,567871,clean clone of 26d23d4 (RTL 18d9bcd); port skew 0.135; FAIL on one scan-in hold path at fast (-0.027); the ECO round stopped with RSZ-3009 on a held register
+017_both_revisions,signoff (routed and GDS),0.431,0.000,0.079,0,0,567887,clean clone of df36d75 (RTL 18d9bcd); SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.194); closing round 1 hold buffer; ECO round 0 cells; make signoff failed on the rounds scan shift report path
