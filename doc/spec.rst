@@ -1205,6 +1205,13 @@ proved equivalent to the frozen netlist and signed off again with
 ``signoff/gsq_eco.toml``. That configuration includes the same limits, a
 [frozen] table and its own targets.
 
+The same script closes the base before its sign-off. Run at 7.575 ns on
+the routed base and its sign-off extraction, it repairs what routing and
+extraction move past the flow's estimates, such as hold on a short scan-in
+path between two gated subtrees. Its database is the signed-off base
+revision, from which the ECO rounds start, and ``signoff/gsq.toml`` holds it
+to the routed base under a [frozen] table.
+
 The frozen design's RTL and scripts stay as they are, so make rebuilds the
 base database. A change to the RTL or a test would be a patch in eco/ that
 make applies to a copy. None is planned, because the function is unchanged.
