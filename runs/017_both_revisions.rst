@@ -119,4 +119,5 @@ their clock at 0.730 to 1.974 ns.
 The layout picture of the closed base is ``runs/017_layout.png``. The
 routing congestion map from the flow's final report of run 016, whose
 placement and routes this run repeats before the closing round, is
-``runs/016_congestion.png``.
+``runs/016_congestion.png``. It is the flow's ``final_congestion.webp.png``,
+scaled to 640 pixels wide by ``magick -resize 640x -colors 64``.
