@@ -121,7 +121,10 @@ The findings are listed below. Section numbers in the fix column refer to
        the channel's cells (section 13).
      - First placement, run 005 at commit d269341: channel N holds 1,433
        cells at 42.0% of its rows, with a largest 20 um bin of 86.3%, and
-       the density map is in runs/.
+       the density map is in runs/. Full design with channel N at 90 um,
+       runs 013 to 018: global route with no overflow on any layer and
+       detailed route with no violation, and the congestion map of run 016
+       is in runs/.
    * - R9
      - The south band reached the core only through a 131 um opening east of
        row S2. It carried about 370 nets (queue buses, AHB crossings, scan),
@@ -133,9 +136,13 @@ The findings are listed below. Section numbers in the fix column refer to
        holds ``gsq_ahb`` and the south pins. Channel S opens to the east edge
        (section 13).
      - Trial global route on the placed design, run 005 at commit d269341:
-       no overflow on any layer, with the congestion map in runs/. The
-       pin-side check of scripts/check_floorplan.py passed on the same
-       placement. The CI check is not recorded in runs/.
+       no overflow on any layer, with the congestion map in runs/. Full
+       design with the vertical channel at 150 um, runs 013 to 018: no
+       overflow at global route and no violation at detailed route. The
+       channel's detours set the clock arrival of channel S, which now has
+       a clock root of its own at the channel's opening (run 015). The
+       pin-side check of scripts/check_floorplan.py passed on every final
+       layout of those runs.
    * - R10
      - Drawn with 20 um halos on every inner face, the first outline of
        1,740 x 1,090 um gave 55.4% utilization of the free area, not 52%.
@@ -144,8 +151,10 @@ The findings are listed below. Section numbers in the fix column refer to
        the outline. The planned outline is about 1,780 x 1,110 um
        (section 13.1).
      - The utilization check of scripts/check_floorplan.py on the placed
-       design, run 005 at commit d269341: 52.6% against 52 +/- 1.5. The CI
-       check is not recorded in runs/.
+       design, run 005 at commit d269341: 52.6% against 52 +/- 1.5. The
+       outline is 1,741.44 x 1,088.64 um, set by the macro rows. From a
+       clean checkout, runs 013 to 018: 52.1% at global placement, the
+       same in CI.
    * - R11
      - The step from 7.575 to 7.273 ns takes 0.292 ns from every
        register-to-register path. A base repaired to zero slack leaves about
@@ -159,8 +168,12 @@ The findings are listed below. Section numbers in the fix column refer to
        (sections 15.6 and 16).
      - Placed slack at 7.575 and 7.273 ns, run 006 at commit 776a48f (table
        of runs only): 0.334 ns and 0.032 ns, with 113 endpoints under
-       0.30 ns. The count of instances in the cones of those endpoints on
-       the routed base is not yet run.
+       0.30 ns. On the signed-off base, runs 017 and 018: +0.431 ns and
+       +0.194 ns at sign-off's extraction, with 11 endpoints under 0.30 ns
+       at 7.273 ns, whose fan-in cones hold 2,711 cells (184% of the cap of
+       1,475) and whose worst paths hold 159 (10.8%). The ECO round touched
+       no instance. With the locked uncertainty of 0.228 ns at both periods
+       the step costs 0.302 ns, not 0.292 ns.
    * - R12
      - The SRAM supply pins do not run the full macro height. VDDARRAY!
        covers only the 73 um farthest from the pin edge (18.9 um on
@@ -171,8 +184,9 @@ The findings are listed below. Section numbers in the fix column refer to
      - The Metal5 straps of the macro grid are placed per instance and
        orientation, with a strap over each supply band (section 14.2).
      - The flow's check_power_grid after detailed placement, run 005 at
-       commit d269341: every SRAM supply pin connected. The grid and macro
-       checks of the first full sign-off run are not yet run.
+       commit d269341: every SRAM supply pin connected. The grid and macros
+       checks of sign-off passed in every whole run, runs 010, 011, 013,
+       015 to 018, with a static drop of 0.15% in run 018.
    * - S1
      - MVP elements in Q7.12 gave translations of only plus or minus 128,
        while positions reach 32,768. Scaling the matrix to fit loses

@@ -17,3 +17,4 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 015_port_skew,signoff (routed and GDS),0.596,0.000,0.067,0,0,574092,clean clone of 50f6208 (RTL 18d9bcd); FAIL on clocks: port skew 0.687 ns over 0.5 at channel S registers reached round the S2 row; all other checks and own checks passed
 016_hold_scan_in,signoff (routed and GDS),0.431,0.000,-0.027,0,0,567871,clean clone of 26d23d4 (RTL 18d9bcd); port skew 0.135; FAIL on one scan-in hold path at fast (-0.027); the ECO round stopped with RSZ-3009 on a held register
 017_both_revisions,signoff (routed and GDS),0.431,0.000,0.079,0,0,567887,clean clone of df36d75 (RTL 18d9bcd); SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.194); closing round 1 hold buffer; ECO round 0 cells; make signoff failed on the rounds scan shift report path
+018_run_of_record,signoff (routed and GDS),0.431,0.000,0.079,0,0,567887,clean clone of 37a1593 (RTL freeze 18d9bcd); make signoff PASSED end to end in 64 min; SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.194; ECO 0 instances)
