@@ -114,3 +114,43 @@ reason = "holding registers, stable from the request until the acknowledge; the 
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ==============================================================================
+# Faults
+# ==============================================================================
+
+# Each of the project's own checks is shown again, in every run, to catch a
+# fault planted in a copy of the project and its build
+
+[[fault]]
+name    = "scan_chain_swap"
+build   = "openroad -exit -no_init tests/faults/scan_chain_swap.tcl"
+command = "env SCAN_OUT=build/scan-fault SCAN_REPORT=build/flow/reports/ihp-sg13g2/gsq/base/3_scan_chains.rpt scripts/run_scan_shift.sh build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"
+says    = "SCAN FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"]
+
+[[fault]]
+name    = "xcheck_unknown_reset"
+patch   = "tests/faults/xcheck_unknown_reset.patch"
+command = "env XCHECK_OUT=build/xcheck-fault scripts/run_xcheck.sh"
+says    = "XCHECK FAIL rast_valid is unknown"
+
+[[fault]]
+name    = "crossing_hold_in_reset"
+patch   = "tests/faults/crossing_hold_in_reset.patch"
+command = "env PARSER_SVA_OUT=build/parser-sva-fault PARSER_SVA_JOBS=4 scripts/run_parser_sva.sh"
+says    = "PARSER SVA FAIL"
+
+[[fault]]
+name    = "pin_north"
+build   = "openroad -exit -no_init tests/faults/pin_north.tcl"
+command = "openroad -python -exit scripts/check_floorplan.py build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb --placed build/flow/results/ihp-sg13g2/gsq/base/3_3_place_gp.odb --plan build/flow/plan/base/floorplan.json --config flow/config.mk --fastroute flow/fastroute.tcl"
+says    = "FAIL  pin north"
+needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb", "build/flow/results/ihp-sg13g2/gsq/base/3_3_place_gp.odb"]
+
+[[fault]]
+name    = "grid_cut"
+build   = "openroad -exit -no_init tests/faults/grid_cut.tcl"
+command = "openroad -python -exit scripts/check_eco_cap.py build/flow/results/ihp-sg13g2/gsq/base/6_final.odb build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"
+says    = "FAIL  supply shapes"
+needs   = ["build/flow/results/ihp-sg13g2/gsq/base/6_final.odb", "build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"]
