@@ -5,9 +5,9 @@
 
 source $::env(FLOW_ROOT)/wire_rc.tcl
 
-# A net that detours around a macro row in detailed routing reads up to 2.2
-# times its global-route capacitance at sign-off (95th percentile of the nets
-# over 100 fF, run 010), so the repair at global route keeps half of the
-# capacitance and slew limits spare.
-set ::env(CAP_MARGIN) 50
-set ::env(SLEW_MARGIN) 50
+# The repair at global route keeps 35% of the capacitance and slew limits
+# spare. With Metal5 estimated at its extracted capacitance, the 99.9th
+# percentile of extracted over estimated, plus 10% for other placements and
+# the rounds' reroutes, needs 32.3% in the worst group of nets (record 019).
+set ::env(CAP_MARGIN) 35
+set ::env(SLEW_MARGIN) 35

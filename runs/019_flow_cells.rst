@@ -239,7 +239,45 @@ change in its driver's input slew. Nets driven by ports and clock nets were
 left out. The 121 um2 between the placer's figure and the databases was not
 traced.
 
-5. How to rerun
+5. Trial at global route
+========================
+
+After this comparison, ``flow/wire_rc.tcl`` gives Metal5 2.6 times the
+platform's capacitance and ``flow/grt_pre.tcl`` keeps 35% of the limits
+spare. The clock tree and global route of the base were rebuilt with both
+changes from run 018's placed database, at 8 threads. The tree came out
+equal to run 018's, since it uses the clock wire figures, which did not
+change. The global-route stage is compared below with run 018's.
+
+======================================  =======  =======
+Global route of the base                Run 018  Trial
+======================================  =======  =======
+slew misses found by repair_design      184      156
+capacitance misses found                99       75
+repair_design buffers                   192      149
+setup endpoints under the margin        821      874
+setup repair buffers                    183      240
+hold buffers                            1        187
+setup WNS after repair (ns)             0.071    0.047
+hold WNS after repair (ns)              -0.036   0.140
+overflow                                none     none
+======================================  =======  =======
+
+The repair found fewer limit misses at the smaller margin and more setup
+endpoints, now that the long Metal5 nets read at their extracted load. Hold
+repair finished within its margin, where run 018's global route ended with
+the scan-in hold miss that its closing round had to repair:
+
+.. code-block:: text
+
+   run 018  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   trial    [INFO RSZ-0032] Inserted 187 hold buffers.
+   trial    [INFO FLW-0972] Global route: no overflow, setup WNS 0.047 ns.
+
+The trial was not routed. The margin is checked again by this comparison on
+the next routed base and its sign-off extraction.
+
+6. How to rerun
 ===============
 
 Both scripts read a build folder and write only to the folder given. The
@@ -254,7 +292,7 @@ cell classes take a few seconds and the margin comparison under a minute.
 ``cell_classes.py`` stops with an error if the synthesized netlist and
 ``1_synth.odb`` differ in cell count or names, or if the changes do not add
 up to the last database. With a synthesized netlist cut short it stopped
-with ``ERROR: 1_2_yosys.v has 23963 cells and 1_synth.odb 37369`` and exit
-1. ``estimate_gap.py`` stops if a file is missing or any Tcl command of its
+with ``ERROR: 1_2_yosys.v has 23963 cells and 1_synth.odb 37369`` and exit 1.
+``estimate_gap.py`` stops if a file is missing or any Tcl command of its
 sessions fails. Given a wire estimate file that did not exist, it stopped
 with exit 1 on the failed ``source`` command.
