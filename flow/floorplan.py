@@ -242,8 +242,22 @@ def layout(height, sizes, site, row):
     keepout_box = [round(width - keepout, 3), round(height - keepout, 3), width, round(height, 3)]
 
     # The rail on the row edge under the keep-out runs half inside its Metal1
-    # blockage and is dropped by the grid, so that row takes no cells either
-    keepout_cells = [keepout_box[0], round(snap_down(height - keepout, row) - row, 3), width, round(height, 3)]
+    # blockage and is dropped by the grid, so that row takes no cells either.
+    # The cells' wells reach 0.24 um past their west edge, so the blockage
+    # starts one site west of the keep-out.
+    keepout_cells = [round(keepout_box[0] - site, 3), round(snap_down(height - keepout, row) - row, 3),
+                     width, round(height, 3)]
+
+    # Edge rows and sites: a row on the outline's edge puts its rail, the
+    # rail's via stacks and the cells' wells up to 0.63 um past the outline,
+    # so the outer row at the south and north edges and the outer site at the
+    # west and east edges take no cells and carry no rail.
+    edges = {
+        "south": [0.0, 0.0, width, row],
+        "north": [0.0, round(height - row, 3), width, round(height, 3)],
+        "west": [0.0, 0.0, site, round(height, 3)],
+        "east": [round(width - site, 3), 0.0, width, round(height, 3)],
+    }
 
     # Pin spans
     spans = {
@@ -269,7 +283,7 @@ def layout(height, sizes, site, row):
         problems.append("core band under ten rows")
     return {
         "width": width, "height": height, "keepout": keepout_box, "keepout_cells": keepout_cells,
-        "places": places,
+        "edges": edges, "places": places,
         "halos": halos, "blocked": blocked, "spans": spans, "problems": problems,
         "core_band": [round(core_bottom, 3), round(core_top, 3)],
     }
@@ -280,7 +294,7 @@ def previous_problems(height, sizes, site, row):
 
 
 def free_area(plan, row):
-    rectangles = list(plan["blocked"].values()) + [plan["keepout_cells"]]
+    rectangles = list(plan["blocked"].values()) + list(plan["edges"].values()) + [plan["keepout_cells"]]
     area = 0.0
     rows = int(round(plan["height"] / row))
     for index in range(rows):
@@ -332,6 +346,10 @@ def write_blockages_tcl(path, plan):
     lines = [HEADER.format(name=os.path.basename(path))]
     lines.append("# Halos and macro gaps")
     for name, box in plan["blocked"].items():
+        lines.append(f"create_blockage -region {region(box)}")
+    lines.append("")
+    lines.append("# Outline edges")
+    for name, box in plan["edges"].items():
         lines.append(f"create_blockage -region {region(box)}")
     lines.append("")
     lines.append("# Keep-out")
