@@ -127,6 +127,16 @@ clock-report:
 	        GSQ_STAGE=$(CLOCK_STAGE) GSQ_CORNER=$$corner GSQ_SPEF=$$spef || exit 1; \
 	done
 
+# Make-up of the clk_core spread, by root, clock gate and tree level, and the
+# clock term of the worst paths, at each corner
+.PHONY: clock-spread
+clock-spread:
+	for corner in slow typ fast; do \
+	    spef=$(if $(SPEF_DIR),$(SPEF_DIR)/$$(ls $(SPEF_DIR) | grep "^$${corner}.*\.spef$$" | head -1)); \
+	    $(call ORFS_RUN,flow/report_clock_spread.tcl,$(CLOCK_STAGE)_clock_spread_$$corner) \
+	        GSQ_STAGE=$(CLOCK_STAGE) GSQ_CORNER=$$corner GSQ_SPEF=$$spef || exit 1; \
+	done
+
 .PHONY: place-maps
 place-maps:
 	$(call ORFS_RUN,flow/place_maps.py,3_8_place_maps)
@@ -159,19 +169,7 @@ routed-report:
 	  cat $(REPORTS)/6_routed_timing_*_*.rpt; } > $(REPORTS)/6_routed_timing.rpt
 	cat $(REPORTS)/6_routed_timing.rpt
 
-# Hand-off views: GDS, LEF, netlist and functional SDC, and a Liberty model
-# and the sign-off SPEF of each corner, one session a corner
-SPEF_TYP    ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/typ*.spef))
-VIEWS       := $(PROJECT_ROOT)/build/handoff/$(VARIANT)
-
-.PHONY: views
-views:
-	test -f "$(SPEF_SLOW)" -a -f "$(SPEF_TYP)" -a -f "$(SPEF_FAST)" || \
-	    { echo "views: no sign-off SPEF under $(SIGNOFF_OUT)/parasitics; run signoff timing first"; exit 1; }
-	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_slow) GSQ_CORNER=slow GSQ_SPEF=$(SPEF_SLOW) GSQ_VIEWS_DIR=$(VIEWS)
-	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_typ) GSQ_CORNER=typ GSQ_SPEF=$(SPEF_TYP) GSQ_VIEWS_DIR=$(VIEWS)
-	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_fast) GSQ_CORNER=fast GSQ_SPEF=$(SPEF_FAST) GSQ_VIEWS_DIR=$(VIEWS)
-	ls -l $(VIEWS)
+include flow/views.mk
 
 # Small picture of the routed GDS
 .PHONY: layout-picture
@@ -193,14 +191,19 @@ include flow/eco.mk
 # The whole level from its sources to GDS, the closing round of the base,
 # the sign-off command and the project's own checks, then the ECO round on
 # the signed-off base, its own sign-off and the same checks on its database.
-# Every check runs whatever the others give, a missing check fails, and only
-# SIGNOFF PASS passes (OPEN lists what is pending). SIGNOFF_ARGS=--record
-# makes it the run of record.
+# Each revision's hand-off views and its layout's outline check follow its
+# sign-off, whose extraction the views use, and the two layouts are compared
+# by XOR at the end. Every check runs whatever the others give, a missing
+# check fails, and only SIGNOFF PASS passes (OPEN lists what is pending).
+# SIGNOFF_ARGS=--record makes it the run of record, and --release adds the
+# release bars.
 SIGNOFF_ARGS ?=
 
 floorplan_check = openroad -python -exit scripts/check_floorplan.py $(ROUNDS)/$(1)/6_final.odb \
     --placed $(RESULTS)/3_3_place_gp.odb --plan $(PLAN)/floorplan.json \
     --config flow/config.mk --fastroute flow/fastroute.tcl
+
+outline_check = $(PYTHON_EXE) scripts/check_outline.py $(ROUNDS)/$(1)/6_final.gds --plan $(PLAN)/floorplan.json
 
 .PHONY: signoff
 signoff:
@@ -212,14 +215,21 @@ signoff:
 	signoff run signoff/gsq.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq.log; \
 	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(call floorplan_check,closed) || status=1; \
+	$(call outline_check,closed) || status=1; \
 	scripts/run_xcheck.sh || status=1; \
 	SCAN_REPORT=$(REPORTS)/3_scan_chains.rpt scripts/run_scan_shift.sh $(ROUNDS)/closed/6_final.odb || status=1; \
+	$(MAKE) views VARIANT=closed || status=1; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/gsq_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq_eco.log; \
 	tail -1 build/signoff/gsq_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
 	$(call floorplan_check,eco137) || status=1; \
+	$(call outline_check,eco137) || status=1; \
 	SCAN_OUT=build/scan-eco SCAN_REPORT=$(REPORTS)/3_scan_chains.rpt \
 	    scripts/run_scan_shift.sh $(ROUNDS)/eco137/6_final.odb || status=1; \
+	$(MAKE) views VARIANT=eco137 || status=1; \
+	$(PYTHON_EXE) scripts/gds_xor.py $(ROUNDS)/closed/6_final.gds $(ROUNDS)/eco137/6_final.gds \
+	    > build/signoff/gds_xor.log 2>&1 || status=1; \
+	cat build/signoff/gds_xor.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: PASSED"; fi; \
 	exit $$status
 

@@ -1,0 +1,138 @@
+# ==============================================================================
+# views.mk
+# Hand-off views of the two signed-off revisions
+# ==============================================================================
+
+# Folder, sign-off run and clk_core period of each revision
+VIEWS_NAME_closed    := gsq_132mhz
+VIEWS_SIGNOFF_closed := $(PROJECT_ROOT)/build/signoff/gsq
+VIEWS_PERIOD_closed  := 7.575
+
+VIEWS_NAME_eco137    := gsq_137p5mhz
+VIEWS_SIGNOFF_eco137 := $(PROJECT_ROOT)/build/signoff/gsq_eco
+VIEWS_PERIOD_eco137  := 7.273
+
+VIEWS_DIR     := $(PROJECT_ROOT)/build/handoff/$(VIEWS_NAME_$(VARIANT))
+VIEWS_REPORTS := $(VIEWS_DIR)/reports
+VIEWS_SPEF    := $(VIEWS_SIGNOFF_$(VARIANT))/parasitics
+VIEWS_MODES   := func shift
+VIEWS_CORNERS := slow typ fast
+VIEWS_JOBS    ?= 3
+
+# Both revisions keep the base's floorplan and its keep-out box
+VIEWS_PLAN    := $(FLOW_BUILD)/plan/base/floorplan.json
+VIEWS_KEEPOUT  = $(shell python3 -c "import json; print(*json.load(open('$(VIEWS_PLAN)'))['keepout'])")
+
+# Liberty of the slow corner, for reading the written SDC back
+VIEWS_LIBERTY  = $(shell $(ORFS) FLOW_VARIANT=$(VARIANT) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+
+# VARIANT=closed gives the 132 MHz views, VARIANT=eco137 the 137.5 MHz ones
+.PHONY: views
+views:
+	@test -n "$(VIEWS_NAME_$(VARIANT))" || \
+	    { echo "views: VARIANT=closed (132 MHz) or VARIANT=eco137 (137.5 MHz)"; exit 1; }
+	@test -f "$(RESULTS)/6_final.odb" -a -f "$(RESULTS)/6_final.gds" || \
+	    { echo "views: no final database and GDS under $(RESULTS)"; exit 1; }
+	@test -f "$(VIEWS_PLAN)" || { echo "views: no floorplan at $(VIEWS_PLAN)"; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+	    ls $(VIEWS_SPEF)/$$corner*.spef > /dev/null 2>&1 || \
+	        { echo "views: no $$corner SPEF under $(VIEWS_SPEF); run sign-off timing of $(VARIANT) first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views-folder VARIANT=$(VARIANT) NUM_CORES=1
+	cat $(VIEWS_DIR)/README.txt
+
+# Both revisions
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory views VARIANT=closed
+	$(MAKE) --no-print-directory views VARIANT=eco137
+
+# ==============================================================================
+# Sessions
+# ==============================================================================
+
+# The database and extraction are named by checksum only: the flow's own
+# rule for the final database would rebuild the revision from synthesis
+$(VIEWS_REPORTS)/inputs.sha1: FORCE
+	@mkdir -p $(VIEWS_REPORTS)
+	@sha1sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_SPEF)/*.spef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One OpenROAD session for each mode and corner, and one for the timing
+# model of each corner. The slow sessions write the SDC, the slow func
+# session writes the abstract, the netlists and the GDS, and the model
+# sessions write the Liberty and copy the extraction.
+define views_session
+$(VIEWS_REPORTS)/$(1)_$(2)_summary.rpt: $(VIEWS_REPORTS)/inputs.sha1 flow/handoff_views.tcl \
+                                          flow/handoff_abstract.tcl flow/constraints/gsq_func.sdc \
+                                          flow/constraints/gsq_shift.sdc
+	spef=$$$$(ls $(VIEWS_SPEF)/$(2)*.spef | head -1); \
+	$(call ORFS_RUN,flow/handoff_views.tcl,6_views_$(1)_$(2)) \
+	    GSQ_MODE=$(1) GSQ_CORNER=$(2) GSQ_SPEF=$$$$spef GSQ_VIEWS_DIR=$(VIEWS_DIR) \
+	    GSQ_CORE_PERIOD=$(VIEWS_PERIOD_$(VARIANT)) GSQ_KEEPOUT="$$(VIEWS_KEEPOUT)"
+endef
+
+$(foreach mode,$(VIEWS_MODES) model,$(foreach corner,$(VIEWS_CORNERS),\
+    $(eval $(call views_session,$(mode),$(corner)))))
+
+VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                    $(VIEWS_REPORTS)/$(mode)_$(corner)_summary.rpt))
+VIEWS_MODELS   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/model_$(corner)_summary.rpt)
+
+# ==============================================================================
+# Checks of the written views
+# ==============================================================================
+
+# Abstract against the keep-out box
+$(VIEWS_REPORTS)/lef_keepout.rpt: $(VIEWS_REPORTS)/func_slow_summary.rpt scripts/check_lef_keepout.py
+	python3 scripts/check_lef_keepout.py $(VIEWS_DIR)/gsq_top.lef --plan $(VIEWS_PLAN) > $@.new; \
+	status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# Written SDC of each mode, read back with only Liberty and the netlist
+$(VIEWS_REPORTS)/sdc_%_check.rpt: $(VIEWS_REPORTS)/%_slow_summary.rpt $(VIEWS_REPORTS)/func_slow_summary.rpt \
+                                  flow/views_sdc_check.tcl
+	GSQ_LIBERTY="$(VIEWS_LIBERTY)" GSQ_NETLIST=$(VIEWS_DIR)/gsq_top.v GSQ_SDC_VIEW=$(VIEWS_DIR)/gsq_top_$*.sdc \
+	    sta -no_init -no_splash -exit flow/views_sdc_check.tcl > $@.new 2>&1; \
+	status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# Supply connections of the LVS netlist
+$(VIEWS_REPORTS)/supply_netlist.rpt: $(VIEWS_REPORTS)/func_slow_summary.rpt flow/views_supply_check.tcl
+	GSQ_NETLIST=$(VIEWS_DIR)/gsq_top_pg.v GSQ_LOGICAL_NETLIST=$(VIEWS_DIR)/gsq_top.v \
+	    tclsh flow/views_supply_check.tcl > $@.new 2>&1; \
+	status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# Timing model of each corner against the block's own port timing
+$(VIEWS_REPORTS)/liberty_%.rpt: $(VIEWS_REPORTS)/model_%_summary.rpt scripts/compare_liberty.py \
+                                scripts/compare_liberty.tcl
+	spef=$$(ls $(VIEWS_SPEF)/$**.spef | head -1); \
+	python3 scripts/compare_liberty.py --odb $(RESULTS)/6_final.odb --liberty $(VIEWS_DIR)/gsq_top_$*.lib \
+	    --spef $$spef --sdc flow/constraints/gsq_func.sdc --corner $* --period $(VIEWS_PERIOD_$(VARIANT)) \
+	    --threads 1 --out $(VIEWS_REPORTS)/liberty_$* > $@.new 2>&1; \
+	status=$$?; tail -3 $@.new; test $$status -eq 0 && mv $@.new $@
+
+VIEWS_CHECKS := $(VIEWS_REPORTS)/lef_keepout.rpt $(VIEWS_REPORTS)/supply_netlist.rpt \
+                $(foreach mode,$(VIEWS_MODES),$(VIEWS_REPORTS)/sdc_$(mode)_check.rpt) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/liberty_$(corner).rpt)
+
+# ==============================================================================
+# Summary and index
+# ==============================================================================
+
+$(VIEWS_REPORTS)/timing_summary.rpt: $(VIEWS_SESSIONS)
+	{ echo "Worst slack, total negative slack and failing endpoints in ns, $(VIEWS_NAME_$(VARIANT)),"; \
+	  echo "on the sign-off extraction, with clk_core at $(VIEWS_PERIOD_$(VARIANT)) ns in func"; \
+	  echo ""; \
+	  printf "%-6s %-5s %9s %9s %6s %9s %9s %6s\n" mode corner "setup" "TNS" "fails" "hold" "TNS" "fails"; \
+	  cat $^; } > $@
+	cat $@
+
+$(VIEWS_DIR)/README.txt: $(VIEWS_REPORTS)/timing_summary.rpt $(VIEWS_CHECKS) flow/views_index.tcl
+	tclsh flow/views_index.tcl $(VIEWS_DIR) $(VIEWS_NAME_$(VARIANT)) $(VARIANT) $(VIEWS_PERIOD_$(VARIANT)) \
+	    "$(VIEWS_KEEPOUT)" > $@.new && mv $@.new $@
+
+.PHONY: views-folder
+views-folder: $(VIEWS_DIR)/README.txt
