@@ -154,3 +154,10 @@ build   = "openroad -exit -no_init tests/faults/grid_cut.tcl"
 command = "openroad -python -exit scripts/check_eco_cap.py build/flow/results/ihp-sg13g2/gsq/base/6_final.odb build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"
 says    = "FAIL  supply shapes"
 needs   = ["build/flow/results/ihp-sg13g2/gsq/base/6_final.odb", "build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb"]
+
+[[fault]]
+name    = "outline_shape"
+build   = "$PYTHON_EXE tests/faults/outline_shape.py"
+command = "$PYTHON_EXE scripts/check_outline.py build/flow/results/ihp-sg13g2/gsq/closed/6_final.gds --plan build/flow/plan/base/floorplan.json"
+says    = "OUTLINE FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.gds"]

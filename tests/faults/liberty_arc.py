@@ -1,0 +1,25 @@
+# ==============================================================================
+# liberty_arc.py
+# Deliberate test bug: one setup arc of the model moved
+# ==============================================================================
+
+"""Damages the 132 MHz slow timing model in place, in the copy that the
+faults check makes: its comparison with the block's port timing must then
+fail. The first setup_rising table value is moved by 0.1 ns."""
+
+import re
+
+PATH = "build/handoff/gsq_132mhz/gsq_top_slow.lib"
+
+with open(PATH) as handle:
+    text = handle.read()
+match = re.search(r'timing_type\s*:\s*"?setup_rising"?\s*;.*?values\s*\(\s*"([^"]+)"', text, re.S)
+if not match:
+    raise SystemExit("liberty_arc: no setup_rising table found")
+first = match.group(1).split(",")[0].strip()
+moved = f"{float(first) + 0.1:.5f}"
+start = match.start(1)
+text = text[:start] + moved + text[start + len(first):]
+with open(PATH, "w") as handle:
+    handle.write(text)
+print(f"liberty_arc: setup_rising value {first} moved to {moved}")
