@@ -298,7 +298,7 @@ Pin            Edge   Layer   Centre (um)
 Every pin lies within the span that the floorplan gave its group. The pins
 are placed two tracks apart and fill only part of that span, so the spans
 that they fill are shorter than the planned spans of
-*Loganberry-GSQ Specification*, section 13.5. The comparison is given below,
+*Loganberry-GSQ Specification*, section 13.6. The comparison is given below,
 in um.
 
 ===============  ==========================  ==============  ==============

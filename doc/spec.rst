@@ -889,9 +889,21 @@ The keep-out is a square at the north-east corner with a side of a quarter
 of the outline's height. It is left for the chip's process monitor and
 thermal diode. It has a hard placement blockage and routing blockages on
 Metal1 to TopMetal1, and it holds no power straps. No pin is placed on its
-edges.
+edges. The placement blockage reaches one site west of the square and one
+row below it, since the cells' wells reach 0.24 um past their own edge and
+the rail on the square's lower edge is dropped by the grid.
 
-13.3 Macro rows
+13.3 Outline edges
+------------------
+
+No drawn shape of the block lies outside its outline. The outer row at the
+south and north edges and the outer site at the west and east edges take no
+cells and carry no rail, since a cell's wells and a rail's via stacks to
+TopMetal1 reach up to 0.63 um past a row's edge. The grid's TopMetal1 straps
+and supply pins are cut at the outline. The flow checks the final layout of
+each revision for shapes outside the outline or inside the keep-out.
+
+13.4 Macro rows
 ---------------
 
 The macros sit in rows along the north and south edges, flush with the die
@@ -926,7 +938,7 @@ S1             ``u_ptq0`` at the west corner, a gap below the S2   MX, pins
                south edge
 =============  ==================================================  =============
 
-13.4 Channels and halos
+13.5 Channels and halos
 -----------------------
 
 The channels and their minimum widths are given below. Widths above the
@@ -954,7 +966,7 @@ opening could not route (*Loganberry-GSQ Design Review*, case R9).
 Halos are 20 um on macro faces toward logic and 5 um on the faces inside
 channel N.
 
-13.5 Pins
+13.6 Pins
 ---------
 
 The pins are placed by edge as given below. The spans are planned figures at
@@ -975,11 +987,11 @@ north    none                                             0
 The 306 pins are all the signal ports of section 2. The power pins are the
 TopMetal1 straps of section 14.
 
-13.6 Logic placement
+13.7 Logic placement
 --------------------
 
 The logic follows the data flow from west to east in the core band, as in
-the row table of section 13.3, and ``gsq_ahb`` is placed in the S1 gap
+the row table of section 13.4, and ``gsq_ahb`` is placed in the S1 gap
 beside its pins. The placement of each lane group is guided by a region or
 by padding, so that the lanes stay beside their distribution registers and
 their rows of the state.
