@@ -3,6 +3,8 @@
 # Scan chains, shared ties and checks after global placement
 # ==============================================================================
 
+source $::env(FLOW_ROOT)/port_buffers.tcl
+
 source $::env(FLOW_ROOT)/scan_stitch.tcl
 
 source $::env(FLOW_ROOT)/ties.tcl
