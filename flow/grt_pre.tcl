@@ -5,9 +5,9 @@
 
 source $::env(FLOW_ROOT)/wire_rc.tcl
 
-# The repair at global route keeps 35% of the capacitance and slew limits
-# spare. With Metal5 estimated at its extracted capacitance, the 99.9th
+# The repair at global route keeps 40% of the capacitance and slew limits
+# spare. With each layer estimated at its extracted capacitance, the 99.9th
 # percentile of extracted over estimated, plus 10% for other placements and
-# the rounds' reroutes, needs 32.3% in the worst group of nets (record 019).
-set ::env(CAP_MARGIN) 35
-set ::env(SLEW_MARGIN) 35
+# the rounds' reroutes, needs 40.2% in the worst group of nets (record 019).
+set ::env(CAP_MARGIN) 40
+set ::env(SLEW_MARGIN) 40

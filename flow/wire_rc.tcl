@@ -11,23 +11,21 @@
 # corner keeps the platform's figures, which lie above the sign-off's minimum
 # RC and so leave hold repair on the safe side.
 #
-# Metal5 gets 2.6 times the platform's capacitance instead. Its platform
-# figure is 0.086 fF/um, and the sign-off extraction of run 018 gave 0.224
-# fF/um on routed Metal5, so long Metal5 nets read at 40% of their extracted
-# capacitance and slew at global route (record 019).
+# At global route each routing layer has a capacitance of its own, scaled to
+# the sign-off extraction of run 018 by a least-squares fit of routed wire
+# capacitance on length (record 019). The platform's figures read Metal2 40%
+# above the extraction and Metal5 at 39% of it, so long Metal5 nets read at
+# 40% of their extracted capacitance and slew with one scale for all.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set capacitance_scale 1.25
-set metal5_scale 2.6
+set layer_scales {Metal2 0.71 Metal3 1.00 Metal4 0.94 Metal5 2.60}
 set tech [ord::get_db_tech]
 
 # SI units from the estimator, kilohm and picofarad per micron to the setter
 foreach name {Metal2 Metal3 Metal4 Metal5} {
     set layer [$tech findLayer $name]
-    set scale $capacitance_scale
-    if {$name eq "Metal5"} {
-        set scale $metal5_scale
-    }
+    set scale [dict get $layer_scales $name]
     set_layer_rc -layer $name -corner slow \
         -resistance [expr {[est::layer_resistance $layer slow] * 1e-9}] \
         -capacitance [expr {[est::layer_capacitance $layer slow] * 1e6 * $scale}]
