@@ -214,20 +214,34 @@ routing. It was not built.
 3. Conclusion on the margin
 ===========================
 
-The margin of 50% should stay while the flow estimates wires as it does
-now. It is more than the nets off Metal5 need (20% for capacitance and 28%
-for slew with the allowance), and less than the 64% that nets routed mostly
-on Metal5 need. Run 018 met its limits on those nets only because none of
-them was near its margined limit at global route (the highest extracted
-share was 0.870). The cause is the Metal5 capacitance of the estimate. A net
-that detours in detailed routing would keep its ratio with Metal5 scaled,
-whereas the Metal5 scale alone brings every group's 99.9th percentile under
-1.35.
+The margin of 50% did not cover the estimate that the flow had. It is more
+than the nets off Metal5 need (20% for capacitance and 28% for slew with
+the allowance), and less than the 64% that nets routed mostly on Metal5
+need. Run 018 met its limits on those nets only because none of them was
+near its margined limit at global route (the highest extracted share was
+0.870). The cause is the estimate's capacitance per layer, which reads
+Metal2 to Metal4 above the extraction and Metal5 at half of it.
 
-Once ``wire_rc.tcl`` gives Metal5 about 2.6 times the platform's
-capacitance, the margin at global route can be cut to 35%, which covers the
-32.3% that the worst group needs on run 018's database. That change needs a
-full run and this comparison again before it is relied on.
+The flow now gives each layer its fitted capacitance at global route
+(section 5). With that estimate, the same comparison on run 018's
+databases needs the margins below, and the margin at global route is set
+to 40%, which covers the worst group's 40.2% within rounding.
+
+=============================================  ===========  ====
+Nets, every layer at its fitted capacitance    Capacitance  Slew
+=============================================  ===========  ====
+all signal nets                                35.4%        33.7%
+at 25% or more of a limit at the estimate      40.2%        37.0%
+at 50% or more of a limit at the estimate      30.7%        30.8%
+under 10% on Metal5                            35.4%        33.6%
+10% to 50% on Metal5                           32.9%        31.1%
+over 50% on Metal5                             31.8%        34.8%
+=============================================  ===========  ====
+
+With the fitted layers the least-squares ratios of extracted to estimated
+are 0.99 (Metal2), 1.01 (Metal3), 1.00 (Metal4) and 1.00 (Metal5), and the
+estimate gives run 018's global-route database a setup WNS of 0.225 ns,
+where the extraction of the routed base gives 0.496 ns without derates.
 
 4. What was not checked
 =======================
@@ -239,43 +253,53 @@ change in its driver's input slew. Nets driven by ports and clock nets were
 left out. The 121 um2 between the placer's figure and the databases was not
 traced.
 
-5. Trial at global route
-========================
+5. Trials at global route
+=========================
 
-After this comparison, ``flow/wire_rc.tcl`` gives Metal5 2.6 times the
-platform's capacitance and ``flow/grt_pre.tcl`` keeps 35% of the limits
-spare. The clock tree and global route of the base were rebuilt with both
-changes from run 018's placed database, at 8 threads. The tree came out
-equal to run 018's, since it uses the clock wire figures, which did not
-change. The global-route stage is compared below with run 018's.
+Two estimates were tried through the clock tree and global route at 8
+threads, each with a repair margin from the comparison above. The first
+scaled Metal5 alone by 2.6 and kept 35%, on run 018's placed database. The
+second fitted every layer (Metal2 0.71, Metal3 1.00, Metal4 0.94 and Metal5
+2.60 times the platform's capacitance) and kept 40%, on the placed database
+of the next flow, whose outline edges take no cells and whose input
+buffers stand beside their pins. The clock trees use the clock wire
+figures, which did not change. The global-route stages are compared below.
 
-======================================  =======  =======
-Global route of the base                Run 018  Trial
-======================================  =======  =======
-slew misses found by repair_design      184      156
-capacitance misses found                99       75
-repair_design buffers                   192      149
-setup endpoints under the margin        821      874
-setup repair buffers                    183      240
-hold buffers                            1        187
-setup WNS after repair (ns)             0.071    0.047
-hold WNS after repair (ns)              -0.036   0.140
-overflow                                none     none
-======================================  =======  =======
+======================================  =======  ===========  ===========
+Global route of the base                Run 018  Metal5 only  All layers
+======================================  =======  ===========  ===========
+margin on capacitance and slew          50%      35%          40%
+slew misses found by repair_design      184      156          111
+repair_design buffers                   192      149          85
+setup WNS before repair (ns)            -1.148   -1.551       -0.493
+setup endpoints under the margin        821      874          232
+setup repair buffers                    183      240          31
+hold buffers                            1        187          174
+setup WNS after repair (ns)             0.071    0.047        0.057
+hold WNS after repair (ns)              -0.036   0.140        0.137
+overflow                                none     none         none
+======================================  =======  ===========  ===========
 
-The repair found fewer limit misses at the smaller margin and more setup
-endpoints, now that the long Metal5 nets read at their extracted load. Hold
-repair finished within its margin, where run 018's global route ended with
-the scan-in hold miss that its closing round had to repair:
+With Metal5 alone scaled, the estimate read Metal2 to Metal4 high and Metal5
+at its extraction, so global route was more pessimistic than sign-off. On
+the next flow's placement it stopped the flow before detailed routing:
 
 .. code-block:: text
 
-   run 018  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-   trial    [INFO RSZ-0032] Inserted 187 hold buffers.
-   trial    [INFO FLW-0972] Global route: no overflow, setup WNS 0.047 ns.
+   [ERROR FLW-0973] Setup WNS -0.599 ns at global route is below -0.15 ns; detailed routing is not started.
 
-The trial was not routed. The margin is checked again by this comparison on
-the next routed base and its sign-off extraction.
+With every layer fitted, the repair started from far fewer misses and
+finished within its margins:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 85 buffers in 82 nets.
+   [INFO RSZ-0040] Inserted 31 buffers.
+   [INFO RSZ-0032] Inserted 174 hold buffers.
+   [INFO FLW-0972] Global route: no overflow, setup WNS 0.057 ns.
+
+The comparison of sections 2 and 3 is repeated on the next routed base and
+its sign-off extraction in the record of that run.
 
 6. How to rerun
 ===============
