@@ -195,8 +195,8 @@ include flow/eco.mk
 # sign-off, whose extraction the views use, and the two layouts are compared
 # by XOR at the end. Every check runs whatever the others give, a missing
 # check fails, and only SIGNOFF PASS passes (OPEN lists what is pending).
-# SIGNOFF_ARGS=--record makes it the run of record, and --release adds the
-# release bars.
+# SIGNOFF_ARGS=--record makes it the run of record, and SIGNOFF_ARGS=--release,
+# in a run of its own, holds it to the release bars and the record.
 SIGNOFF_ARGS ?=
 
 floorplan_check = openroad -python -exit scripts/check_floorplan.py $(ROUNDS)/$(1)/6_final.odb \

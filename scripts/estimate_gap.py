@@ -34,8 +34,22 @@ SRAM_MASTERS = [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
 ]
 
-# Margin that the global-route hook keeps on capacitance and slew (percent)
-FLOW_MARGIN = 50
+# Margin that the global-route hook keeps on capacitance and slew (percent),
+# read from the hook itself
+def hook_margin():
+    hook = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "grt_pre.tcl")
+    margins = {}
+    with open(hook) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "set" and words[1] in ("::env(CAP_MARGIN)", "::env(SLEW_MARGIN)"):
+                margins[words[1]] = int(words[2])
+    if len(margins) != 2 or len(set(margins.values())) != 1:
+        raise SystemExit(f"ERROR: no single CAP_MARGIN and SLEW_MARGIN in {hook}: {margins}")
+    return next(iter(margins.values()))
+
+
+FLOW_MARGIN = hook_margin()
 
 # Ratio allowance on top of the 99.9th percentile, for what one routed
 # database cannot show: other placements of the same nets after a netlist
