@@ -248,6 +248,10 @@ def main():
             old, new = previous[name], cells[name]
             if old == new:
                 continue
+
+            # A round's refill can give a fill cell's name another fill master
+            if kinds.get(old) in APART_TYPES and kinds.get(new) in APART_TYPES:
+                continue
             delta = areas[new] - areas[old]
             if old.startswith("sg13g2_df") and new == old.replace("sg13g2_df", "sg13g2_sdf"):
                 book(stage, "scan swap, flip-flop to scan flip-flop", "swapped", 1, delta)
