@@ -18,3 +18,5 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 016_hold_scan_in,signoff (routed and GDS),0.431,0.000,-0.027,0,0,567871,clean clone of 26d23d4 (RTL 18d9bcd); port skew 0.135; FAIL on one scan-in hold path at fast (-0.027); the ECO round stopped with RSZ-3009 on a held register
 017_both_revisions,signoff (routed and GDS),0.431,0.000,0.079,0,0,567887,clean clone of df36d75 (RTL 18d9bcd); SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.194); closing round 1 hold buffer; ECO round 0 cells; make signoff failed on the rounds scan shift report path
 018_run_of_record,signoff (routed and GDS),0.431,0.000,0.079,0,0,567887,clean clone of 37a1593 (RTL freeze 18d9bcd); make signoff PASSED end to end in 64 min; SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.194; ECO 0 instances)
+023_first_attempt,global route,-0.606,not run,0.060,0,not run,not run,clean clone of 2ab4a73 (RTL 18d9bcd); stopped by FLW-0973 at global route: rast_ready input buffer 599 um from its pin and Metal2 to Metal4 estimated high
+023_record_run,signoff (routed and GDS),0.251,0.000,0.071,0,0,568187,clean clone of 77421ac beside the project (RTL 18d9bcd); SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.008; ECO 12 buffers); --record with --release refused; steps after the closing round run by script
