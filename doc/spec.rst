@@ -861,16 +861,18 @@ area, counting every halo and channel that it draws, and places the rows, the
 macros, the channels and the pins, finding each object in the design by
 query. It is run again whenever the cell area changes. The planned figures
 below rest on about 0.55 mm\ :sup:`2` of cells and about 0.18 mm\ :sup:`2` of
-halos. The measured figures are entered when the flow reports them.
+halos. The measured figures come from run 023. The cell area is the
+synthesized netlist with scan flops, ties and port buffers, and the
+utilization is that of the globally placed database.
 
 ============================  ==============  ========================  ==================
 Figure                        Rule            Planned                   Measured
 ============================  ==============  ========================  ==================
-cell area                     synthesized     about 0.55 mm\ :sup:`2`   not yet measured
-outline width W               1.6 H           about 1,780 um            not yet measured
-outline height H              derived         about 1,110 um            not yet measured
-keep-out side                 H / 4           about 278 um              not yet measured
-utilization of free area      52%             52%                       not yet measured
+cell area                     synthesized     about 0.55 mm\ :sup:`2`   0.484 mm\ :sup:`2`
+outline width W               1.6 H           about 1,780 um            1,741.44 um
+outline height H              derived         about 1,110 um            1,088.64 um
+keep-out side                 H / 4           about 278 um              272.16 um
+utilization of free area      52%             52%                       52.5%
 ============================  ==============  ========================  ==================
 
 The rows set lower bounds on the outline. Rows S2 and S1 each hold two macros
@@ -1024,17 +1026,17 @@ strap over each supply band, and not at the pitch of the core grid.
 The static IR drop is at most 3% on each rail, measured from the block's
 TopMetal1 pins. It is the block's own share, and the chip's grid above those
 pins adds its own drop. The pitch and width of the straps are set from the
-IR drop analysis with the activity of the sustained workload. The figures
-are entered when the flow reports them.
+IR drop analysis with the activity of the sustained workload. The measured
+figures come from the base revision's sign-off in run 023.
 
-========================  ==================  ==================
+========================  ==================  ======================
 Figure                    Rule                Measured
-========================  ==================  ==================
-static IR drop, VDD       at most 3%          not yet measured
-static IR drop, VSS       at most 3%          not yet measured
-Metal5 strap pitch        from IR drop        not yet set
-TopMetal1 strap pitch     from IR drop        not yet set
-========================  ==================  ==================
+========================  ==================  ======================
+static IR drop, VDD       at most 3%          0.10%, 1.20 mV
+static IR drop, VSS       at most 3%          0.13%, 1.53 mV
+Metal5 strap pitch        from IR drop        60.48 um, 1.2 um wide
+TopMetal1 strap pitch     from IR drop        75.6 um, 2.2 um wide
+========================  ==================  ======================
 
 15. Timing budgets and constraints
 ==================================
