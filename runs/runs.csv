@@ -20,3 +20,4 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 018_run_of_record,signoff (routed and GDS),0.431,0.000,0.079,0,0,567887,clean clone of 37a1593 (RTL freeze 18d9bcd); make signoff PASSED end to end in 64 min; SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.194; ECO 0 instances)
 023_first_attempt,global route,-0.606,not run,0.060,0,not run,not run,clean clone of 2ab4a73 (RTL 18d9bcd); stopped by FLW-0973 at global route: rast_ready input buffer 599 um from its pin and Metal2 to Metal4 estimated high
 023_record_run,signoff (routed and GDS),0.251,0.000,0.071,0,0,568187,clean clone of 77421ac beside the project (RTL 18d9bcd); SIGNOFF PASS gsq and gsq_eco (7.273 ns: setup 0.008; ECO 12 buffers); --record with --release refused; steps after the closing round run by script
+024_release_1_0,signoff (routed and GDS),0.251,0.000,0.071,0,0,568187,clean clone of 6850f1e beside the project (RTL 18d9bcd); make signoff SIGNOFF_ARGS=--release PASSED in 77 min; SIGNOFF PASS gsq and gsq_eco with lock and record compared; figures equal run 023
