@@ -169,6 +169,55 @@ routed-report:
 	  cat $(REPORTS)/6_routed_timing_*_*.rpt; } > $(REPORTS)/6_routed_timing.rpt
 	cat $(REPORTS)/6_routed_timing.rpt
 
+# ==============================================================================
+# Timing exceptions
+# ==============================================================================
+
+# Endpoints that each timing exception covers, grouped by register bus, in
+# each sign-off mode and in the functional constraints as the flow reads
+# them (mode flow), on a routed database with the sign-off extraction
+EXCEPTIONS_DATABASE  ?= $(FLOW_BUILD)/results/ihp-sg13g2/gsq/closed/6_final.odb
+EXCEPTIONS_SPEF_DIR  ?= $(SIGNOFF_OUT)/parasitics
+EXCEPTIONS_FUNC_SDC  ?= flow/constraints/gsq_func.sdc
+EXCEPTIONS_SHIFT_SDC ?= flow/constraints/gsq_shift.sdc
+EXCEPTIONS_MODES     ?= func shift flow
+EXCEPTIONS_CORNERS   ?= slow fast
+EXCEPTIONS_THREADS   ?= 4
+EXCEPTIONS_OUT       ?= build/exceptions
+
+exceptions_sdc_func         := $(EXCEPTIONS_FUNC_SDC)
+exceptions_sdc_shift        := $(EXCEPTIONS_SHIFT_SDC)
+exceptions_sdc_flow         := $(EXCEPTIONS_FUNC_SDC)
+exceptions_cell_lib_slow    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+exceptions_cell_lib_fast    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+exceptions_macro_corner_slow := slow_1p08V_125C
+exceptions_macro_corner_fast := fast_1p32V_m55C
+exceptions_macro_lib_dir    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# One session: $(1) mode, $(2) corner
+define exceptions_session
+	rm -f $(EXCEPTIONS_OUT)/$(1)_$(2).tsv
+	GSQ_MODE=$(1) GSQ_CORNER=$(2) GSQ_SDC=$(exceptions_sdc_$(1)) \
+	    GSQ_CELL_LIB=$(exceptions_cell_lib_$(2)) GSQ_MACRO_LIB_DIR=$(exceptions_macro_lib_dir) \
+	    GSQ_MACRO_CORNER=$(exceptions_macro_corner_$(2)) GSQ_DATABASE=$(EXCEPTIONS_DATABASE) \
+	    GSQ_SPEF=$$(ls $(EXCEPTIONS_SPEF_DIR)/$(2)*.spef 2> /dev/null | head -1) \
+	    GSQ_EXCEPTIONS_OUT=$(EXCEPTIONS_OUT)/$(1)_$(2).tsv \
+	    openroad -no_splash -threads $(EXCEPTIONS_THREADS) -exit scripts/exception_endpoints.tcl \
+	    > $(EXCEPTIONS_OUT)/$(1)_$(2).log 2>&1 || \
+	    { grep -E "^Error|^\[ERROR" $(EXCEPTIONS_OUT)/$(1)_$(2).log; echo "EXCEPTIONS FAIL $(1) $(2)"; exit 1; }
+
+endef
+
+.PHONY: exceptions
+exceptions:
+	test -f "$(EXCEPTIONS_DATABASE)" || { echo "EXCEPTIONS FAIL no database $(EXCEPTIONS_DATABASE)"; exit 1; }
+	mkdir -p $(EXCEPTIONS_OUT)
+	$(foreach corner,$(EXCEPTIONS_CORNERS),$(foreach mode,$(EXCEPTIONS_MODES),$(call exceptions_session,$(mode),$(corner))))
+	python3 scripts/exception_table.py \
+	    $(foreach corner,$(EXCEPTIONS_CORNERS),$(foreach mode,$(EXCEPTIONS_MODES),$(EXCEPTIONS_OUT)/$(mode)_$(corner).tsv)) \
+	    > $(EXCEPTIONS_OUT)/exceptions.txt; \
+	    status=$$?; cat $(EXCEPTIONS_OUT)/exceptions.txt; exit $$status
+
 include flow/views.mk
 
 # Small picture of the routed GDS

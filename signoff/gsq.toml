@@ -161,3 +161,10 @@ build   = "$PYTHON_EXE tests/faults/outline_shape.py"
 command = "$PYTHON_EXE scripts/check_outline.py build/flow/results/ihp-sg13g2/gsq/closed/6_final.gds --plan build/flow/plan/base/floorplan.json"
 says    = "OUTLINE FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.gds"]
+
+[[fault]]
+name    = "exception_no_object"
+patch   = "tests/faults/exception_no_object.patch"
+command = "make exceptions EXCEPTIONS_MODES=func EXCEPTIONS_CORNERS=slow EXCEPTIONS_DATABASE=build/flow/results/ihp-sg13g2/gsq/base/6_final.odb EXCEPTIONS_SPEF_DIR=build/signoff/gsq-routed/parasitics EXCEPTIONS_OUT=build/exceptions-fault"
+says    = "EXCEPTIONS FAIL func slow"
+needs   = ["build/flow/results/ihp-sg13g2/gsq/base/6_final.odb", "build/signoff/gsq-routed/parasitics"]

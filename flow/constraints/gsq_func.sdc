@@ -103,10 +103,13 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 } else {
     set scan_inputs  [get_ports {scan_in[*]}]
     set scan_outputs [get_ports {scan_out[*]}]
-    # scan_in reaches only the deselected scan inputs here: one core period
-    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+    set registers    [all_registers -data_pins]
+    # scan_in reaches only the deselected scan inputs here: one core period.
+    # The bound ends at the registers, so that it leaves out the antenna
+    # diodes on the scan_in nets.
+    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs -to $registers
     # scan_in carries no data outside shift, so it needs no hold check
-    set_false_path -hold -from $scan_inputs
+    set_false_path -hold -from $scan_inputs -to $registers
     # scan_out repeats a functional flop and is read only in shift: one period
     set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
     # scan_out is read only in shift, so it needs no hold check here
@@ -152,10 +155,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Asynchronous core reset
 # ==============================================================================
 
-# rst_n is released through the two-flop core reset synchronizer: one core period
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is released through the two-flop core reset synchronizer: one core
+# period. The bound ends at the registers, so that it leaves out the test
+# bypass input, which the functional mode holds deselected.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
 # rst_n is asynchronous to clk_core, so its removal is not checked at the pin
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -data_pins]
 
 # ==============================================================================
 # Crossings between hclk and clk_core
