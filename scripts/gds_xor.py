@@ -7,9 +7,10 @@
 
 Prints the area and shape count of the XOR on each layer that differs, and
 the total. With --expect-equal it fails unless the XOR is empty on every
-layer. Usage:
+layer. With --metal-only it fails if a layer other than the metal and via
+layers differs, as a change made in metal only requires. Usage:
 
-    $PYTHON_EXE scripts/gds_xor.py FIRST.gds SECOND.gds [--expect-equal]
+    $PYTHON_EXE scripts/gds_xor.py FIRST.gds SECOND.gds [--expect-equal | --metal-only]
 """
 
 import argparse
@@ -17,6 +18,24 @@ import sys
 import time
 
 import klayout.db as db
+
+# Metal1 to Metal5, TopMetal1, TopMetal2 and the vias between them, every
+# datatype. Cont is left out: it is made with the base layers.
+METAL_AND_VIA_LAYERS = {
+    8: "Metal1",
+    19: "Via1",
+    10: "Metal2",
+    29: "Via2",
+    30: "Metal3",
+    49: "Via3",
+    50: "Metal4",
+    66: "Via4",
+    67: "Metal5",
+    125: "TopVia1",
+    126: "TopMetal1",
+    133: "TopVia2",
+    134: "TopMetal2",
+}
 
 
 def load(path):
@@ -33,6 +52,7 @@ def main():
     parser.add_argument("first")
     parser.add_argument("second")
     parser.add_argument("--expect-equal", action="store_true")
+    parser.add_argument("--metal-only", action="store_true")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -52,6 +72,7 @@ def main():
             layers[(info.layer, info.datatype)] = info
     store = db.DeepShapeStore()
     differing = 0
+    base_layers = []
     total_area = 0.0
     total_shapes = 0
     for key in sorted(layers):
@@ -68,12 +89,15 @@ def main():
         if difference.is_empty():
             continue
         differing += 1
+        if key[0] not in METAL_AND_VIA_LAYERS:
+            base_layers.append(key)
         area = difference.area() * first.dbu * first.dbu
         shapes = difference.count()
         box = difference.bbox().to_dtype(first.dbu)
         total_area += area
         total_shapes += shapes
-        print(f"DIFF  layer {key[0]:>3}/{key[1]:<3}            {shapes} shapes, {area:.3f} um2, within {box}")
+        name = METAL_AND_VIA_LAYERS.get(key[0], "base layer")
+        print(f"DIFF  layer {key[0]:>3}/{key[1]:<3} {name:<10} {shapes} shapes, {area:.3f} um2, within {box}")
 
     print(f"INFO  layers                   {len(layers)} compared, {differing} differ")
     print(f"INFO  XOR                      {total_shapes} shapes, {total_area:.3f} um2")
@@ -81,6 +105,13 @@ def main():
     if arguments.expect_equal and differing:
         print("GDS XOR FAIL the layouts differ")
         return 1
+    if arguments.metal_only and base_layers:
+        names = " ".join(f"{layer}/{datatype}" for layer, datatype in base_layers)
+        print(f"GDS XOR FAIL layers other than metal and via differ: {names}")
+        return 1
+    if arguments.metal_only:
+        print(f"GDS XOR PASS only metal and via layers differ ({differing} layers)")
+        return 0
     print("GDS XOR PASS" if not differing else "GDS XOR DONE the layouts differ")
     return 0
 
