@@ -29,6 +29,26 @@ Clocks and resets                  south        ``clk_core``, ``hclk``, ``rst_n`
 In this document an edge is a rising edge of the clock named, and a signal is
 high when it is 1. The delivered block has ``LANES`` = 4.
 
+The block has four revisions, two of each function, listed below. The
+release 1.0 revisions are the base revision and the ECO revision that the
+timing ECO makes from it, with the function unchanged. Each release 1.1
+revision is made from the release 1.0 revision of the same frequency by a
+change in metal only, on spare cells.
+
+========  ===========  ====================  ==========
+Revision  Function     ``clk_core``          ID
+========  ===========  ====================  ==========
+base      release 1.0  132 MHz (7.575 ns)    0x47535101
+ECO       release 1.0  137.5 MHz (7.273 ns)  0x47535101
+base      release 1.1  132 MHz (7.575 ns)    0x47535102
+ECO       release 1.1  137.5 MHz (7.273 ns)  0x47535102
+========  ===========  ====================  ==========
+
+The two functions differ only at the AHB-Lite slave. Release 1.1 answers a
+transfer outside the register map with an ERROR response (section 5.5), and
+its ID reads 0x47535102 (section 6.2). Everything else in this document
+applies to every revision.
+
 2. Clocks and resets
 ====================
 
@@ -314,8 +334,9 @@ Signal           Dir    Width  Function
 ``hsize``        in     3      transfer size
 ``hwdata``       in     32     write data
 ``hready``       in     1      the previous transfer on the bus is complete
-``hreadyout``    out    1      the slave completes its data phase
-``hresp``        out    1      response, 0 for OKAY
+``hreadyout``    out    1      the slave completes its data phase, low only
+                               in the first cycle of an ERROR response
+``hresp``        out    1      response, 0 for OKAY and 1 for ERROR
 ``hrdata``       out    32     read data
 ===============  =====  =====  =================================================
 
@@ -325,18 +346,26 @@ Signal           Dir    Width  Function
 A transfer's address phase is taken at an edge of ``hclk`` at which
 ``hresetn``, ``hsel`` and ``hready`` are high and ``htrans`` is NONSEQ (2'b10)
 or SEQ (2'b11). IDLE and BUSY transfers have no effect and receive an OKAY
-response. A SEQ transfer is handled as a single transfer at its own address.
+response with no wait state, at any address. A SEQ transfer is handled as a
+single transfer at its own address.
 
 The data phase follows the address phase and ends at the first edge at which
 ``hreadyout`` is high. A write takes ``hwdata`` at that edge, and a read
 returns ``hrdata`` at that edge. A register written in one transfer returns
 the new value to a read in the transfer that directly follows.
 
-Registers are written as 32-bit words (``hsize`` = 3'b010). Byte and
+Every transfer to the register map completes in one cycle, with
+``hreadyout`` high and ``hresp`` 0 (OKAY), so the slave inserts no wait state
+there. Registers are written as 32-bit words (``hsize`` = 3'b010). Byte and
 halfword writes are ignored and leave every register unchanged, including
-the STATUS bits that a word write would clear. A transfer to an address
-outside the register map is completed. A read there returns 0, and a write
-there is ignored. ``hresp`` is 0 (OKAY) for every transfer.
+the STATUS bits that a word write would clear. A read of any size returns
+the whole word at its word offset, ``haddr[11:2]``.
+
+A transfer to a word offset outside the register map, from 0x01C to 0xFFC,
+has no effect. A read there returns 0, and a write there is ignored. The
+release 1.0 revisions complete it in one cycle with OKAY, as inside the map.
+The release 1.1 revisions complete it with the two-cycle ERROR response of
+section 5.5, for a read or a write of any size.
 
 5.3 Timing
 ----------
@@ -348,7 +377,7 @@ removal against ``hclk`` with the same budget. The figures below count from
 the mean arrival of ``hclk`` at the block's registers.
 
 ========================  ==============
-Budget                    Both revisions
+Budget                    Every revision
 ========================  ==============
 input delay, maximum      5 ns
 input delay, minimum      0 ns
@@ -365,11 +394,50 @@ Each input is driven by an ``sg13g2_buf_4``, and each output drives a load of
 While ``hresetn`` is low the slave accepts no transfer. A transfer whose
 address phase falls in the first cycle after ``hresetn`` has risen is
 accepted, so a master may start a transfer in the first cycle after the
-reset. ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite requires.
+reset. ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite requires,
+and ``hresp`` is 0. An ERROR response that ``hresetn`` cuts short is given in
+section 5.5.
 
 A core reset alone does not affect the slave. Transfers are accepted while
 ``rst_n`` is low, and a value written to CTRL or BUDGET then reaches the core
 with the first configuration transfer after the core reset.
+
+5.5 ERROR response
+------------------
+
+The release 1.1 revisions answer every transfer that the slave takes at a
+word offset outside the register map with the two-cycle ERROR response of
+AHB-Lite. The release 1.0 revisions have no ERROR response. The cycles of
+the response are given below for an address phase taken at edge a.
+
+==============  =============  =========  ==========  ==========================
+Cycle           ``hreadyout``  ``hresp``  ``hrdata``  At the edge that ends it
+==============  =============  =========  ==========  ==========================
+a to a + 1      low            1          0           no address phase is taken
+a + 1 to a + 2  high           1          0           the next address phase is
+                                                      taken
+==============  =============  =========  ==========  ==========================
+
+A write changes no register in either cycle, and a read returns 0 at edge
+a + 2. ``hready`` is low in the first cycle, because the bus returns the
+slave's own ``hreadyout`` during its data phase, so whatever the master
+drives in that cycle has no effect. The next address phase is the one that
+the master drives in the second cycle. A master that changes its next
+transfer to IDLE during the response, as AHB-Lite allows after an ERROR,
+has that IDLE sampled at edge a + 2 and answered with OKAY and no wait
+state, and the transfer that it dropped is never taken.
+
+The transfer that follows is served as it would be after any other
+transfer. A transfer to the register map taken at edge a + 2 completes at
+edge a + 3 with OKAY and no wait state. A second transfer outside the map
+taken at edge a + 2 receives its own two cycles, so ``hresp`` stays high for
+four cycles and ``hreadyout`` is low in the first and third of them.
+
+When ``hresetn`` falls during either cycle, ``hreadyout`` rises and ``hresp``
+falls at once, without waiting for an edge, and the response ends there. No
+second cycle follows the reset. The first transfer after ``hresetn`` rises
+is taken as in section 5.4 and receives its own response. A core reset alone
+does not affect the response.
 
 6. Registers
 ============
@@ -379,12 +447,14 @@ with the first configuration transfer after the core reset.
 
 The registers occupy the first seven words of the 4 KiB address space. The
 map is given below. Every other word offset, from 0x01C to 0xFFC, is
-unmapped.
+unmapped. A read there returns 0, a write there is ignored, and the response
+depends on the release (section 5.2).
 
 ========  ============  ======  ==========  =====================================
 Offset    Name          Access  Reset       Function
 ========  ============  ======  ==========  =====================================
-0x000     ID            RO      0x47535101  block identifier and revision
+0x000     ID            RO      0x47535102  block identifier and function,
+                                            0x47535101 in release 1.0
 0x004     CTRL          RW      0x00000000  enable of the DMA stream
 0x008     BUDGET        RW      0x00000000  list cycle budget, 0 disables
 0x00C     STATUS        RO/W1C  0x00000000  events and levels
@@ -399,8 +469,10 @@ are ignored. Writes to read-only registers are ignored.
 6.2 Register fields
 -------------------
 
-**ID** holds the constant 0x47535101. Both revisions read the same value,
-because the ECO leaves the function unchanged.
+**ID** holds a constant that identifies the block and its function. It reads
+0x47535101 in the release 1.0 revisions and 0x47535102 in the release 1.1
+revisions. The base and ECO revisions of one release read the same value,
+because the timing ECO leaves the function unchanged.
 
 **CTRL** has one field, given below.
 
@@ -638,6 +710,26 @@ register or resource, or states that their order is free.
    * - A write of CTRL or BUDGET while ``rst_n`` is low
      - The write completes in the ``hclk`` domain. The value reaches the core
        with the first configuration transfer after the core reset.
+   * - A write outside the register map, and a status transfer, at one edge
+       of ``hclk``
+     - The write changes no register. The status transfer sets its STATUS
+       bits and updates its copies as usual.
+   * - An ERROR response and the address phase of the next transfer
+       (release 1.1)
+     - No address phase is taken at the edge that ends the first cycle. The
+       next one is taken at the edge that ends the second cycle, with what
+       the master drives in that cycle. A transfer that the master changes
+       to IDLE before that edge is never taken, and the IDLE receives OKAY
+       with no wait state.
+   * - Two transfers outside the register map, back to back (release 1.1)
+     - Each receives its own two-cycle ERROR response. ``hresp`` is high for
+       four cycles, ``hreadyout`` is low in the first and third, and
+       ``hrdata`` is 0 in all four.
+   * - A transfer to the register map directly after an ERROR response
+       (release 1.1)
+     - Its address phase is taken at the edge that ends the second cycle,
+       and it completes one cycle later with OKAY and no wait state. A write
+       takes effect and a read returns the register as usual.
    * - A DMA word for a command buffer, and the parser's read and release of
        that buffer
      - They never meet on one buffer. A buffer takes DMA words only from its
@@ -677,6 +769,14 @@ register or resource, or states that their order is free.
      - Each clears its own domain. After both have risen the core waits for
        its first configuration transfer, which carries the reset values, so
        ``dma_ready`` stays low until software writes ENABLE = 1.
+   * - ``hresetn`` falling during an ERROR response (release 1.1)
+     - ``hreadyout`` rises and ``hresp`` falls at once, without waiting for
+       an edge, and no second cycle follows. The transfer has no effect, and
+       the first transfer after ``hresetn`` rises is taken as after any AHB
+       reset (section 5.4).
+   * - ``rst_n`` low during an ERROR response (release 1.1)
+     - The response runs its two cycles as with ``rst_n`` high, because the
+       slave runs on ``hclk`` and ``hresetn`` alone.
 
 10. Integration
 ===============
@@ -709,4 +809,8 @@ The rules below bind the chip that integrates the block.
   again. The DMA keeps its place in the list.
 * Registers are written with word transfers. Byte and halfword writes are
   ignored.
+* ``hready`` is the bus's HREADY, which follows ``hreadyout`` during the
+  slave's data phase. In the release 1.1 revisions it must not be tied high,
+  because the slave would then take an address phase in the first cycle of
+  an ERROR response.
 * ``test_mode`` and ``scan_en`` are held low in functional operation.

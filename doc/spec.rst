@@ -20,7 +20,11 @@ The block is one flat level, ``gsq``, with top module ``gsq_top``, in IHP
 SG13G2. It contains about 33,000 standard cells and eight single-port SRAM
 macros. The base revision is closed at 132 MHz (7.575 ns). The second revision
 reaches 137.5 MHz (7.273 ns) by timing ECO on the routed base database, with
-the function unchanged.
+the function unchanged. These two revisions have the function of release 1.0.
+Release 1.1 changes the AHB-Lite slave only, in metal on spare cells, and
+gives one revision at each of the two frequencies. It answers a transfer
+outside the register map with an ERROR response and changes the value of ID
+(section 10).
 
 The units are listed below in the order of the data flow.
 
@@ -84,7 +88,7 @@ Port                Dir    Width  Clock       Function
 ``hwdata``          in     32     hclk        write data
 ``hready``          in     1      hclk        previous transfer complete
 ``hreadyout``       out    1      hclk        slave ready
-``hresp``           out    1      hclk        response
+``hresp``           out    1      hclk        response, OKAY or ERROR
 ``hrdata``          out    32     hclk        read data
 ``irq``             out    1      hclk        interrupt, active high level
 ``scan_in``         in     8      both        scan chain inputs
@@ -496,7 +500,9 @@ A core reset has the effects below.
 
 An AHB reset has the effects below.
 
-* The AHB-Lite slave accepts no transfer while ``hresetn`` is low.
+* The AHB-Lite slave accepts no transfer while ``hresetn`` is low. It
+  drives ``hreadyout`` high and ``hresp`` low, which ends an ERROR response
+  at once.
 * Every register in the ``hclk`` domain returns to its reset value and
   ``irq`` is low.
 * The next configuration transfer carries the reset values of CTRL and
@@ -727,7 +733,8 @@ every request that meets another on one register are given in
 ========  ============  ======  ==========  =================================
 Offset    Name          Access  Reset       Function
 ========  ============  ======  ==========  =================================
-0x000     ID            RO      0x47535101  block identifier and revision
+0x000     ID            RO      0x47535102  block identifier and function,
+                                            0x47535101 in release 1.0
 0x004     CTRL          RW      0           bit 0 ENABLE
 0x008     BUDGET        RW      0           list cycle budget, 0 disables
 0x00C     STATUS        RO/W1C  0           events and levels
@@ -754,6 +761,41 @@ Bit    Name           Set by
 
 ``irq`` is a register in the ``hclk`` domain, high while any of STATUS bits
 5:0 is 1 with its IRQ_ENABLE bit set.
+
+The slave takes an address phase at an edge at which ``hsel`` and ``hready``
+are high and ``htrans`` is NONSEQ or SEQ. It registers the write flag,
+whether the transfer is a word, and the word offset ``haddr[11:2]``, and a
+data-phase flag marks the cycle that follows. The register writes and the
+read multiplexer are decoded from these registers, and the offset register
+keeps its value until the next address phase is taken or ``hresetn`` clears
+it. The response to each kind of transfer is given below for the two
+releases.
+
+===================================  ====================  ====================
+Transfer                             Release 1.0           Release 1.1
+===================================  ====================  ====================
+to the register map, any size        OKAY, one cycle       OKAY, one cycle
+outside the register map, any size   OKAY, one cycle       ERROR, two cycles
+IDLE or BUSY, at any address         OKAY, one cycle       OKAY, one cycle
+===================================  ====================  ====================
+
+In release 1.0 ``hreadyout`` is tied high and ``hresp`` low. In release 1.1
+the first cycle of an ERROR response is a data phase whose word offset is
+above 6, the offset of LAT_MAX. It drives ``hreadyout`` low and ``hresp``
+high. One flop on ``hclk``, reset by ``hresetn``, takes that condition at
+the end of the cycle and holds ``hresp`` high in the second cycle, in which
+``hreadyout`` is high again. ``hready`` is low in the first cycle, so no
+address phase is taken at its end and the data-phase flag clears. The second
+cycle is therefore never taken for a first cycle, and the next address phase
+is taken at the edge that ends it. The offset register keeps the unmapped
+offset through both cycles, so ``hrdata`` is 0 in both. ``hresetn`` clears
+the data-phase flag and the flop at once, so ``hreadyout`` rises and
+``hresp`` falls without waiting for an edge.
+
+Release 1.1 adds that flop and the decode of the first cycle, and changes
+the value of ID from 0x47535101 to 0x47535102. The rest of the slave is the
+same in both releases. *Loganberry-GSQ Interface*, AHB-Lite slave, gives the
+response cycle by cycle and the cases in which it meets other requests.
 
 11. Scan and clock gating
 =========================
@@ -1203,10 +1245,10 @@ of 0.80 ns at the slow corner, which no register's clock-to-output covers.
 After netlist freeze ``clk_core`` rises by 4.2%, from 132 MHz to 137.5 MHz.
 The faster grade serves a larger display format that awaits the airframer's
 approval, so both revisions are delivered. The raise comes from timing ECO
-rounds on the routed base database, and the function is unchanged. Both
-revisions have the same ports, registers, identifier and latencies in
-cycles. ``hclk``, the port budgets in percent, the uncertainty of 3% of the
-period and every other limit stay as they are.
+rounds on the routed base database, and the function is unchanged. The base
+and ECO revisions of one release have the same ports, registers, identifier
+and latencies in cycles. ``hclk``, the port budgets in percent, the
+uncertainty of 3% of the period and every other limit stay as they are.
 
 16.2 Rounds
 -----------
@@ -1227,8 +1269,11 @@ revision, from which the ECO rounds start, and ``signoff/gsq.toml`` holds it
 to the routed base under a [frozen] table.
 
 The frozen design's RTL and scripts stay as they are, so make rebuilds the
-base database. A change to the RTL or a test would be a patch in eco/ that
-make applies to a copy. None is planned, because the function is unchanged.
+base database. The timing rounds change no function. Release 1.1's change
+of the AHB-Lite slave is a set of patches to the RTL and the testbench in
+eco/release_1_1, which make applies to a copy of the sources. The copy is
+the reference of the two changed revisions, which are made from the base
+revisions in metal only.
 
 16.3 Reserve in the base
 ------------------------
