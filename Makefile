@@ -8,9 +8,25 @@ FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
 VARIANT      ?= base
 NUM_CORES    ?= 8
 
+# The frozen RTL and bench stay as they are. Release 1.1's change of function
+# is a set of patches in eco/release_1_1 that r11-source applies to a copy,
+# with a design description that reads the copy; the variant r11
+# synthesizes it as the reference of the changed revisions.
+R11_FOLDER  := build/r11
+R11_SOURCE  := $(R11_FOLDER)/source
+R11_DESIGN  := $(R11_FOLDER)/design.json
+R11_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
+
+ifeq ($(VARIANT),r11)
+DESIGN_JSON ?= $(R11_DESIGN)
+else
+DESIGN_JSON ?= design.json
+endif
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-       WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+       WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+       DESIGN_JSON=$(PROJECT_ROOT)/$(DESIGN_JSON)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/gsq/$(VARIANT)
@@ -25,6 +41,22 @@ PLAN    := $(FLOW_BUILD)/plan/$(VARIANT)
 synth:
 	$(ORFS) synth
 	$(call ORFS_RUN,flow/scan_swap.tcl,1_3_scan_swap)
+
+# Release 1.1's patched copy of the sources
+.PHONY: r11-source
+r11-source:
+	rm -rf $(R11_SOURCE)
+	mkdir -p $(R11_SOURCE)
+	cp -r rtl tb tests design.json $(R11_SOURCE)/
+	for patch in $(R11_PATCHES); do \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(R11_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/relocate_design.py $(R11_SOURCE)/design.json $(R11_SOURCE) > $(R11_DESIGN)
+
+# Reference synthesis of release 1.1
+.PHONY: synth-r11
+synth-r11: r11-source
+	$(MAKE) synth VARIANT=r11
 
 # Trial synthesis at two lanes, in a variant of its own
 .PHONY: synth-lanes2
@@ -302,20 +334,29 @@ ci-flow: global-place
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_gsq_model.py
 
-# Lock, design, bench, coverage and mutants on the RTL
-.PHONY: bench
+# Lock, design, bench, coverage and mutants on the RTL of each release
+.PHONY: bench bench-r11
 bench:
 	signoff run signoff/gsq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
+bench-r11: r11-source
+	signoff run signoff/gsq_r11.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-r11
+
 # Four-state check that no control output is unknown after reset
-.PHONY: xcheck
+.PHONY: xcheck xcheck-r11
 xcheck:
 	scripts/run_xcheck.sh
 
+xcheck-r11: r11-source
+	XCHECK_OUT=build/xcheck-r11 GSQ_DESIGN=$(R11_DESIGN) scripts/run_xcheck.sh
+
 # Bench runs with the parser latency and crossing-data assertions bound
-.PHONY: parser-sva
+.PHONY: parser-sva parser-sva-r11
 parser-sva:
 	scripts/run_parser_sva.sh
+
+parser-sva-r11: r11-source
+	PARSER_SVA_OUT=build/parser_sva_r11 GSQ_DESIGN=$(R11_DESIGN) scripts/run_parser_sva.sh
 
 # Scan shift through every chain of the newest database, or of SCAN_DATABASE
 .PHONY: scan-shift
@@ -329,4 +370,4 @@ ci-early: ci-flow
 
 # Test command of the README
 .PHONY: ci
-ci: model-test bench xcheck parser-sva ci-early
+ci: model-test bench bench-r11 xcheck xcheck-r11 parser-sva parser-sva-r11 ci-early

@@ -615,3 +615,138 @@ def overrun_decision(list_cycles, budget, margin=64):
             return None
         over = over or cycles > budget
     return over
+
+
+# -----------------------------------------------------------------------------
+# AHB-Lite register slave
+# -----------------------------------------------------------------------------
+
+HTRANS_IDLE   = 0b00
+HTRANS_BUSY   = 0b01
+HTRANS_NONSEQ = 0b10
+HTRANS_SEQ    = 0b11
+
+HSIZE_BYTE     = 0b000
+HSIZE_HALFWORD = 0b001
+HSIZE_WORD     = 0b010
+
+OFFSET_ID          = 0x000
+OFFSET_CTRL        = 0x004
+OFFSET_BUDGET      = 0x008
+OFFSET_STATUS      = 0x00C
+OFFSET_IRQ_ENABLE  = 0x010
+OFFSET_LIST_CYCLES = 0x014
+OFFSET_LAT_MAX     = 0x018
+OFFSET_MAP_END     = 0x01C
+
+BLOCK_ID = {
+    "1.0": 0x47535101,
+    "1.1": 0x47535102,
+}
+
+STATUS_EVENT_MASK = 0x3F
+STATUS_BUSY       = 1 << 8
+STATUS_READY      = 1 << 9
+
+# One data-phase cycle as (hreadyout, hresp)
+CYCLE_OKAY         = (1, 0)
+CYCLE_ERROR_FIRST  = (0, 1)
+CYCLE_ERROR_SECOND = (1, 1)
+
+MASK32 = (1 << 32) - 1
+
+
+class Response(NamedTuple):
+    cycles: tuple
+    read_data: int = 0
+
+    @property
+    def error(self):
+        return self.cycles[-1][1] == 1
+
+
+class RegisterSlave:
+    """Register slave, one call per address phase."""
+
+    def __init__(self, revision="1.1"):
+        if revision not in BLOCK_ID:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.reset()
+
+    def reset(self):
+        # AHB reset: the hclk registers and the hclk copies of the core's values
+        self.ctrl_enable = 0
+        self.budget = 0
+        self.status_events = 0
+        self.irq_enable = 0
+        self.busy = 0
+        self.ready = 0
+        self.list_cycles = 0
+        self.latency_max = 0
+
+    @property
+    def block_id(self):
+        return BLOCK_ID[self.revision]
+
+    @staticmethod
+    def mapped(address):
+        return (address & 0xFFC) < OFFSET_MAP_END
+
+    def status_transfer(self, events=0, busy=0, ready=0, list_cycles=0, latency_max=0):
+        self.status_events |= events & STATUS_EVENT_MASK
+        self.busy = busy
+        self.ready = ready
+        self.list_cycles = list_cycles & MASK32
+        self.latency_max = latency_max & MASK16
+
+    @property
+    def irq(self):
+        return int(self.status_events & self.irq_enable != 0)
+
+    def read_register(self, offset):
+        if offset == OFFSET_ID:
+            return self.block_id
+        if offset == OFFSET_CTRL:
+            return self.ctrl_enable
+        if offset == OFFSET_BUDGET:
+            return self.budget
+        if offset == OFFSET_STATUS:
+            levels = (STATUS_READY if self.ready else 0) | (STATUS_BUSY if self.busy else 0)
+            return levels | self.status_events
+        if offset == OFFSET_IRQ_ENABLE:
+            return self.irq_enable
+        if offset == OFFSET_LIST_CYCLES:
+            return self.list_cycles
+        if offset == OFFSET_LAT_MAX:
+            return self.latency_max
+        return 0
+
+    def write_register(self, offset, data):
+        if offset == OFFSET_CTRL:
+            self.ctrl_enable = data & 1
+        elif offset == OFFSET_BUDGET:
+            self.budget = data & MASK32
+        elif offset == OFFSET_STATUS:
+            self.status_events &= ~data & STATUS_EVENT_MASK
+        elif offset == OFFSET_IRQ_ENABLE:
+            self.irq_enable = data & STATUS_EVENT_MASK
+
+    def response_cycles(self, address, taken):
+        if taken and self.revision != "1.0" and not self.mapped(address):
+            return (CYCLE_ERROR_FIRST, CYCLE_ERROR_SECOND)
+        return (CYCLE_OKAY,)
+
+    def transfer(self, address, write=False, write_data=0, size=HSIZE_WORD,
+                 kind=HTRANS_NONSEQ, selected=True):
+        """Address phase in, data-phase cycles and read data out."""
+        offset = address & 0xFFC
+        taken = selected and kind in (HTRANS_NONSEQ, HTRANS_SEQ)
+        cycles = self.response_cycles(address, taken)
+        if not taken:
+            return Response(cycles)
+        if write:
+            if size == HSIZE_WORD:
+                self.write_register(offset, write_data)
+            return Response(cycles)
+        return Response(cycles, self.read_register(offset))

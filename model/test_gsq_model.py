@@ -656,3 +656,111 @@ def test_split_case_instruction_line():
     model = gm.GsqModel()
     model.run(words)
     assert model.block_opcode == gm.OPCODE_VLOAD_POS
+
+
+# -----------------------------------------------------------------------------
+# AHB-Lite register slave
+# -----------------------------------------------------------------------------
+
+UNMAPPED_OFFSETS = [0x01C, 0x020, 0x100, 0x7FC, 0x800, 0xFF8, 0xFFC]
+MASK32_ALL       = 0xFFFFFFFF
+
+
+def test_id_by_revision():
+    assert gm.RegisterSlave("1.0").transfer(gm.OFFSET_ID).read_data == 0x47535101
+    assert gm.RegisterSlave("1.1").transfer(gm.OFFSET_ID).read_data == 0x47535102
+    with pytest.raises(ValueError):
+        gm.RegisterSlave("1.2")
+
+
+def test_register_map_answers_okay_without_wait_state():
+    for revision in gm.BLOCK_ID:
+        slave = gm.RegisterSlave(revision)
+        for offset in range(0, gm.OFFSET_MAP_END, 4):
+            for size in (gm.HSIZE_BYTE, gm.HSIZE_HALFWORD, gm.HSIZE_WORD):
+                for kind in (gm.HTRANS_NONSEQ, gm.HTRANS_SEQ):
+                    for write in (False, True):
+                        response = slave.transfer(offset, write, 0, size, kind)
+                        assert response.cycles == (gm.CYCLE_OKAY,)
+                        assert not response.error
+
+
+@pytest.mark.parametrize("offset", UNMAPPED_OFFSETS)
+def test_unmapped_transfer_gets_two_cycle_error(offset):
+    slave = gm.RegisterSlave("1.1")
+    for size in (gm.HSIZE_BYTE, gm.HSIZE_HALFWORD, gm.HSIZE_WORD):
+        for kind in (gm.HTRANS_NONSEQ, gm.HTRANS_SEQ):
+            read = slave.transfer(offset + (size == gm.HSIZE_BYTE) * 3, False, 0, size, kind)
+            write = slave.transfer(offset, True, MASK32_ALL, size, kind)
+            assert read.cycles == ((0, 1), (1, 1))
+            assert read.read_data == 0
+            assert read.error and write.error
+            assert write.cycles == read.cycles
+
+
+@pytest.mark.parametrize("offset", UNMAPPED_OFFSETS)
+def test_unmapped_transfer_in_release_1_0_is_okay(offset):
+    slave = gm.RegisterSlave("1.0")
+    response = slave.transfer(offset, False)
+    assert response.cycles == (gm.CYCLE_OKAY,)
+    assert response.read_data == 0
+
+
+
+def register_values(slave):
+    return [slave.transfer(offset).read_data for offset in range(0, gm.OFFSET_MAP_END, 4)]
+
+
+def test_unmapped_write_changes_no_register():
+    slave = gm.RegisterSlave("1.1")
+    slave.transfer(gm.OFFSET_BUDGET, True, 0x12345678)
+    slave.transfer(gm.OFFSET_IRQ_ENABLE, True, 0x15)
+    slave.transfer(gm.OFFSET_CTRL, True, 1)
+    slave.status_transfer(events=0x3F, busy=1, ready=1, list_cycles=77, latency_max=25)
+    before = register_values(slave)
+    for offset in UNMAPPED_OFFSETS:
+        slave.transfer(offset, True, MASK32_ALL)
+        slave.transfer(offset, True, 0)
+    assert register_values(slave) == before
+
+
+def test_idle_and_busy_get_okay_anywhere():
+    for revision in gm.BLOCK_ID:
+        slave = gm.RegisterSlave(revision)
+        slave.transfer(gm.OFFSET_BUDGET, True, 0x123)
+        for offset in UNMAPPED_OFFSETS + [gm.OFFSET_BUDGET]:
+            for kind in (gm.HTRANS_IDLE, gm.HTRANS_BUSY):
+                assert slave.transfer(offset, True, 0x456, kind=kind).cycles == (gm.CYCLE_OKAY,)
+            assert slave.transfer(offset, True, 0x456, selected=False).cycles == (gm.CYCLE_OKAY,)
+        assert slave.transfer(gm.OFFSET_BUDGET).read_data == 0x123
+
+
+def test_byte_and_halfword_writes_are_ignored():
+    slave = gm.RegisterSlave("1.1")
+    slave.transfer(gm.OFFSET_BUDGET, True, 0x13579BDF)
+    slave.status_transfer(events=0x3F)
+    slave.transfer(gm.OFFSET_BUDGET, True, 0xAA, gm.HSIZE_BYTE)
+    slave.transfer(gm.OFFSET_BUDGET, True, 0xAAAA, gm.HSIZE_HALFWORD)
+    slave.transfer(gm.OFFSET_STATUS, True, 0x3F, gm.HSIZE_HALFWORD)
+    assert slave.transfer(gm.OFFSET_BUDGET).read_data == 0x13579BDF
+    assert slave.transfer(gm.OFFSET_STATUS).read_data == 0x3F
+
+
+def test_register_fields_and_status_clear():
+    slave = gm.RegisterSlave("1.1")
+    slave.transfer(gm.OFFSET_IRQ_ENABLE, True, MASK32_ALL)
+    slave.transfer(gm.OFFSET_CTRL, True, 0xFFFFFFFE)
+    slave.transfer(gm.OFFSET_ID, True, 0)
+    slave.transfer(gm.OFFSET_LAT_MAX, True, 0xFFFF)
+    assert slave.transfer(gm.OFFSET_IRQ_ENABLE).read_data == 0x3F
+    assert slave.transfer(gm.OFFSET_CTRL).read_data == 0
+    assert slave.transfer(gm.OFFSET_ID).read_data == 0x47535102
+    assert slave.transfer(gm.OFFSET_LAT_MAX).read_data == 0
+    slave.status_transfer(events=0x21, busy=1, ready=1, list_cycles=5, latency_max=0x12345)
+    assert slave.irq == 1
+    assert slave.transfer(gm.OFFSET_STATUS).read_data == 0x321
+    assert slave.transfer(gm.OFFSET_LAT_MAX).read_data == 0x2345
+    slave.transfer(gm.OFFSET_STATUS, True, 0x01)
+    assert slave.transfer(gm.OFFSET_STATUS).read_data == 0x320
+    slave.reset()
+    assert register_values(slave)[1:] == [0] * 6

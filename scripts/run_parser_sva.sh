@@ -9,8 +9,14 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${PARSER_SVA_OUT:-build/parser_sva}
+design=${GSQ_DESIGN:-design.json}
 rtl_list=${PARSER_SVA_RTL:-}
-checker=${PARSER_SVA_CHECKER:-tb/gsq_parser_sva.sv}
+bench_dir=$(python3 -c "
+import json, os, sys
+files = json.load(open(sys.argv[1]))['bench']['files']
+print(os.path.dirname([f for f in files if f.endswith('/gsq_tb.sv')][0]))
+" "$design")
+checker=${PARSER_SVA_CHECKER:-$bench_dir/gsq_parser_sva.sv}
 jobs=${PARSER_SVA_JOBS:-3}
 mkdir -p "$out"
 
@@ -29,16 +35,16 @@ if ! grep -q "^module sg13g2_slgcp_1" "$out/cells.v"; then
     exit 1
 fi
 
-# Sources from design.json, the bench with the checker in its own place
+# Sources from the design description, the bench with the checker in its own place
 if [ -z "$rtl_list" ]; then
-    rtl_list=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    rtl_list=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 fi
 bench_list=$(python3 -c "
 import json, sys
-files = json.load(open('design.json'))['bench']['files']
-print(' '.join(sys.argv[1] if f == 'tb/gsq_parser_sva.sv' else f for f in files))
-" "$checker")
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+files = json.load(open(sys.argv[2]))['bench']['files']
+print(' '.join(sys.argv[1] if f.endswith('/gsq_parser_sva.sv') else f for f in files))
+" "$checker" "$design")
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL --top-module gsq_tb -Mdir "$out/obj" -o gsq_tb -j "$jobs" -CFLAGS -O1 \
@@ -46,8 +52,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$out/cells.v" $rtl_list $bench_list tb/gsq_crossing_sva.sv \
-    tb/gsq_parser_bind.sv tb/gsq_crossing_bind.sv \
+    "$out/cells.v" $rtl_list $bench_list "$bench_dir/gsq_crossing_sva.sv" \
+    "$bench_dir/gsq_parser_bind.sv" "$bench_dir/gsq_crossing_bind.sv" \
     > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "PARSER SVA FAIL build"; exit 1; }
 
 if ! grep -q "u_parser_sva" "$out"/obj/*.h; then
@@ -59,12 +65,12 @@ if ! grep -q "u_crossing_sva" "$out"/obj/*.h; then
     exit 1
 fi
 
-# Every run of the bench, as design.json lists them
+# Every run of the bench, as the design description lists them
 mapfile -t runs < <(python3 -c "
-import json
-for run in json.load(open('design.json'))['bench']['plusargs']:
+import json, sys
+for run in json.load(open(sys.argv[1]))['bench']['plusargs']:
     print(run)
-")
+" "$design")
 
 pids=()
 names=()

@@ -9,6 +9,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${XCHECK_OUT:-build/xcheck}
+design=${GSQ_DESIGN:-design.json}
 rtl_list=${XCHECK_RTL:-}
 mkdir -p "$out"
 
@@ -27,15 +28,20 @@ if ! grep -q "^module sg13g2_slgcp_1" "$out/cells.v"; then
 fi
 
 if [ -z "$rtl_list" ]; then
-    rtl_list=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    rtl_list=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 fi
+bench_dir=$(python3 -c "
+import json, os, sys
+files = json.load(open(sys.argv[1]))['bench']['files']
+print(os.path.dirname([f for f in files if f.endswith('/gsq_tb.sv')][0]))
+" "$design")
 
 iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s gsq_xcheck_tb \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$out/cells.v" $rtl_list tb/gsq_xcheck_tb.sv 2>&1 | tee "$out/compile.log"
+    "$out/cells.v" $rtl_list "$bench_dir/gsq_xcheck_tb.sv" 2>&1 | tee "$out/compile.log"
 
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
 
