@@ -85,7 +85,7 @@ global-place: floorplan
 
 .PHONY: place
 place: global-place
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) $(RESULTS)/3_place.odb
 
 # ==============================================================================
 # Clock tree, routing, final database and GDS
@@ -106,8 +106,14 @@ endef
 
 FORCE:
 
-$(RESULTS)/3_place.odb:
-	$(MAKE) place
+$(RESULTS)/3_3_place_gp.odb:
+	$(MAKE) global-place
+
+# Resizing, the spare cells and detailed placement
+$(eval $(call stage_inputs,place,$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS) $(PLAN)/floorplan.json flow/wire_rc.tcl flow/place_repair.tcl flow/spares.tcl flow/detail_place_post.tcl))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha1
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(eval $(call stage_inputs,cts,$(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/ties.tcl flow/wire_rc.tcl))
 $(eval $(call stage_inputs,grt,$(RESULTS)/4_cts.odb $(FLOW_SETTINGS) flow/fastroute.tcl flow/make_tracks.tcl flow/wire_rc.tcl flow/grt_pre.tcl flow/grt_post.tcl))
@@ -168,6 +174,19 @@ clock-spread:
 	    $(call ORFS_RUN,flow/report_clock_spread.tcl,$(CLOCK_STAGE)_clock_spread_$$corner) \
 	        GSQ_STAGE=$(CLOCK_STAGE) GSQ_CORNER=$$corner GSQ_SPEF=$$spef || exit 1; \
 	done
+
+# Spare cells of each stage's database against the placement report
+SPARE_DATABASES ?= $(foreach stage,3_4_place_resized 3_5_place_dp 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).odb)
+
+.PHONY: spares-check
+spares-check:
+	status=0; \
+	for database in $(SPARE_DATABASES); do \
+	    out=$$(GSQ_SPARE_DATABASE=$$database GSQ_SPARE_REPORT=$(REPORTS)/3_4_spares.rpt \
+	        openroad -no_init -exit flow/check_spares.tcl 2>&1) || status=1; \
+	    echo "$$out" | grep "^spares" || echo "spares $$database: no result"; \
+	done; \
+	exit $$status
 
 .PHONY: place-maps
 place-maps:

@@ -1040,6 +1040,141 @@ beside its pins. The placement of each lane group is guided by a region or
 by padding, so that the lanes stay beside their distribution registers and
 their rows of the state.
 
+13.8 Spare cells
+----------------
+
+The base carries clusters of spare cells, so that a later change of function
+can be made in metal only. The flow places them at the end of the resize
+stage, before detailed placement, with placement status FIXED, so that
+legalization moves other cells around them and never moves a spare. Each
+instance is named ``spare_NN_ROLE``, where NN numbers the cluster from north
+to south and west to east, and ROLE names the cell (``nand3_1`` is a
+cluster's second NAND3, ``tie_0`` its first tie cell).
+
+One cluster holds the cells below, 16 logic cells and 6 tie cells on two
+abutting rows of 39.84 x 7.56 um. The flip-flops are the scan flop with
+asynchronous reset that the design uses.
+
+====================  =====  ==============================================
+Cell                  Count  Use
+====================  =====  ==============================================
+sg13g2_inv_1          2      inversion, polarity of a new term
+sg13g2_nand2_1        2      AND terms
+sg13g2_nand3_1        2      AND terms
+sg13g2_nor2_1         1      OR terms
+sg13g2_nor3_1         1      OR terms
+sg13g2_nor4_1         1      wide decode
+sg13g2_a21oi_1        1      AND-OR term
+sg13g2_o21ai_1        1      OR-AND term
+sg13g2_mux2_1         1      select, a register's hold path
+sg13g2_xor2_1         1      compare, parity
+sg13g2_buf_2          1      a longer new wire
+sg13g2_sdfrbpq_1      2      new state bit
+sg13g2_tielo          6      tie cells of the cluster's inputs
+====================  =====  ==============================================
+
+A change of the size of a new decode term and state bit, such as one NOR4,
+one NOR3, two NAND3, two NAND2, two inverters, one AND-OR gate and one
+flip-flop, fits in one cluster. The AHB slave, which is placed in the S1
+gap, channel S and the S2 channel, has a cluster in each of the three.
+
+The number of clusters is 1.5% of the placed standard cells at the resize
+stage, counted without ties, divided by the 16 logic cells of a cluster and
+rounded up. The clusters are spread over the standard-cell area by a
+farthest-point rule, which keeps the largest distance from any part of the
+area to its nearest cluster small, as follows.
+
+#. The free area is the rows less the macros, their halos, the keep-out,
+   the outline edges and every hard placement blockage. It is sampled every
+   10 um along every third row, and spans narrower than a cluster are left
+   out.
+#. Each point belongs to a region of section 13.4 (core band, channel N,
+   S2 channel, S1 gap, channel S, and the east region below the keep-out),
+   and is served only by clusters of its own region, since the macro rows
+   wall the channels off from one another.
+#. Each region gets a first cluster at the free site nearest its middle.
+   Each further cluster goes to the free site of the same region nearest
+   the point that is farthest from every cluster of its region.
+#. Each cluster then moves to the middle of the points that it serves, in
+   Manhattan distance, for as long as the largest distance falls.
+
+The rule uses no random numbers, so the same database gives the same
+clusters and names. The stage writes every spare with its cluster and place,
+the count by cell, the share of placed cells and the largest distance per
+region to the report ``3_4_spares.rpt``.
+
+Every input of a spare is tied low by a tie cell of its own cluster, with
+eight inputs at most on each tie cell, which is the Liberty fanout limit.
+Every output is left open. A spare flip-flop has D, SCD, SCE, CLK and
+RESET_B tied low, so it is held in reset, its output is a constant 0, and
+its clock pin sees a constant 0 until a change connects it. Such a pin is
+reported by static timing as an unclocked register pin. When a change uses
+a spare flip-flop, its clock pin is joined to a leaf net of the clock tree
+beside it, and its reset to the reset of its neighbours, by metal only.
+
+The spare flip-flops are not on the scan chains. The chains are stitched
+after global placement, before the spares exist, and a spare's SCE and SCD
+are tied low. A flip-flop that a change brings into use stays off the chains.
+
+The spares are kept by every later stage. Each spare instance and each of
+its tie nets is marked dont_touch, so the repairs of detailed placement,
+of the clock tree stage and of global route, and those of the closing and
+ECO rounds, neither resize, buffer nor remove them. The tree builder does not see them, because
+no spare clock pin is on a clock net. The supplies of a spare are connected
+before the mark is set, since global connection skips a marked instance.
+``make spares-check`` compares each stage's database with the report of
+the resize stage, and fails on a spare that is missing, resized, moved, not
+fixed, not marked, without supply, with an input off its cluster's tie or
+with a driven output. In the build below it passed at every stage from the
+resize stage to global route.
+
+The figures below come from the global route of the base variant, build of
+2026-12-26 03:30 UTC, which started from the globally placed database of
+run 023, and are compared with the global route of run 023. Setup is at
+7.575 ns, with the flow's estimate of the global routes at the slow corner.
+
+=================================  ====================  ====================
+Figure                             Build with spares     Run 023
+=================================  ====================  ====================
+clusters                           33                    none
+spare cells, logic and ties        528 and 198           none
+standard cells at global route     37,755                37,052
+spare logic cells of those         1.40%                 none
+spare cells with ties of those     1.92%                 none
+standard-cell area                 577,542 um\ :sup:`2`  568,149 um\ :sup:`2`
+utilization of the design area     65%                   65%
+global-route overflow              0                     0
+setup WNS                          +0.006 ns             +0.057 ns
+hold WNS                           +0.120 ns             +0.137 ns
+=================================  ====================  ====================
+
+The largest distance from a point of each region to its nearest cluster,
+in Manhattan distance, is given below for the same build.
+
+===========  ========  ================
+Region       Clusters  Largest distance
+===========  ========  ================
+core band    18        220 um
+channel N    3         172 um
+S2 channel   1         124 um
+S1 gap       1         122 um
+channel S    5         221 um
+east region  5         165 um
+===========  ========  ================
+
+The worst setup path at global route is the same in both builds, from
+``rast_ready`` to ``u_parser.track_count[3]``, which is also the path that
+binds the 137.5 MHz revision. Its NAND2 in channel S drives a net that
+climbs the S2 channel to the core band, about 1 mm of wire, and that net
+alone accounts for the difference (0.265 pF against 0.243 pF, 0.067 ns).
+Clusters lie 45 to 65 um from its cells in channel S and in the east
+region, and the cluster in the S2 channel stands beside the net's route,
+which runs 50 um further west than in run 023. A trial build without a
+cluster in the S2 channel, and with none in channel S below it, left the
+same path at -0.163 ns after repair at global route, so the difference is
+taken as the spread of this long route under small changes of placement
+rather than as the cost of one cluster.
+
 14. Power grid
 ==============
 

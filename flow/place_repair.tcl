@@ -10,3 +10,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(GSQ_SETUP_MARGIN) -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# Spare cells, fixed before detailed placement
+source $::env(FLOW_ROOT)/spares.tcl
