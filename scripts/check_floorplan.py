@@ -357,11 +357,22 @@ def scan_out_of(net, seen):
     return ports
 
 
+def tied_clock(inst):
+    net = inst.findITerm("CLK").getNet()
+    source = driver(net) if net is not None else None
+    return source is not None and re.match(r"^sg13g2_tie(lo|hi)$", source.getInst().getMaster().getName())
+
+
 def check_chains(checker, block):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    # Spare flops have their clock pin on a tie cell until a change in metal
+    # connects them, and stay off the chains
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    flops = [inst for inst in scan_flops if not tied_clock(inst)]
+    spares = len(scan_flops) - len(flops)
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_df")]
-    checker.result("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    checker.result("scan flops", not plain and flops,
+                   f"{len(flops)} scan flops, {spares} spare scan flops with a tied clock, {len(plain)} plain flops")
     stitched = [inst for inst in flops if inst.findITerm("SCD").getNet() is not None]
     placed = all(inst.isPlaced() for inst in block.getInsts())
     if not stitched and not placed:

@@ -445,9 +445,15 @@ def trace(arguments):
             "flops": flops,
         })
 
-    unchained = [flop for flop in scan_flops if flop not in claimed]
+    # Spare flops have their clock pin on a tie cell until a change in metal
+    # connects them, and stay off the chains
+    spares = [flop for flop in scan_flops
+              if any(re.match(r"^sg13g2_tie(lo|hi)$", graph.master(instance))
+                     for instance, _ in graph.drivers.get(graph.pin_net(flop, "CLK"), []))]
+    unchained = [flop for flop in scan_flops if flop not in claimed and flop not in spares]
     if unchained:
         errors.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
+    result["spare_flops"] = len(spares)
     plain = sorted(instance for instance, (master, _) in netlist.instances.items()
                    if re.match(r"^sg13g2_df", master))
     if plain:
@@ -458,7 +464,7 @@ def trace(arguments):
         json.dump(result, handle, indent=1)
 
     print(f"netlist {arguments.netlist}: {len(netlist.instances)} instances, "
-          f"{len(scan_flops)} scan flops")
+          f"{len(scan_flops)} scan flops, {len(spares)} of them spares with a tied clock")
     for error in errors:
         print(f"TRACE ERROR {error}")
     for chain in result["chains"]:

@@ -167,4 +167,4 @@ name    = "exception_no_object"
 patch   = "tests/faults/exception_no_object.patch"
 command = "make exceptions EXCEPTIONS_MODES=func EXCEPTIONS_CORNERS=slow EXCEPTIONS_DATABASE=build/flow/results/ihp-sg13g2/gsq/base/6_final.odb EXCEPTIONS_SPEF_DIR=build/signoff/gsq-routed/parasitics EXCEPTIONS_OUT=build/exceptions-fault"
 says    = "EXCEPTIONS FAIL func slow"
-needs   = ["build/flow/results/ihp-sg13g2/gsq/base/6_final.odb", "build/signoff/gsq-routed/parasitics"]
+needs   = ["build/flow/results/ihp-sg13g2/gsq/base/6_final.odb", "build/signoff/gsq-routed/parasitics/slow_1p08V_125C.spef"]
