@@ -286,18 +286,25 @@ include flow/eco.mk
 # Sign-off
 # ==============================================================================
 
-# The chains are stitched in the base flow and kept by both rounds, so the
-# scan shift of a round's database compares the base's chain report.
-# The whole level from its sources to GDS, the closing round of the base,
-# the sign-off command and the project's own checks, then the ECO round on
-# the signed-off base, its own sign-off and the same checks on its database.
-# Each revision's hand-off views and its layout's outline check follow its
-# sign-off, whose extraction the views use, and the two layouts are compared
-# by XOR at the end. Every check runs whatever the others give, a missing
-# check fails, and only SIGNOFF PASS passes (OPEN lists what is pending).
-# SIGNOFF_ARGS=--record makes it the run of record, and SIGNOFF_ARGS=--release,
-# in a run of its own, holds it to the release bars and the record.
-SIGNOFF_ARGS ?=
+# The chains are stitched in the base flow. The timing rounds keep them, so
+# the scan shift of their databases compares the base's chain report; the
+# metal-only round writes its own. The whole level from its sources to GDS
+# and the closing round of the base come first, then the base's sign-off and
+# the project's own checks on its database. Two chains follow side by side:
+# release 1.1's metal change on the 132 MHz base, and the ECO round to
+# 137.5 MHz with its own metal change. Each revision's hand-off views and its
+# layout's outline check follow its sign-off, whose extraction the views
+# use, and each layout is compared by XOR with the one it started from.
+# Every check runs whatever the others give, a missing check fails, and only
+# SIGNOFF PASS passes (OPEN lists what is pending). SIGNOFF_ARGS=--record
+# makes it the run of record, and SIGNOFF_ARGS=--release, in a run of its
+# own, holds it to the release bars and the record.
+SIGNOFF_ARGS   ?=
+SIGNOFF_STATUS := build/signoff/status
+
+# Chain reports of the metal-only revisions, which may rewire chain 7
+METAL_CHAINS_r11_132 := $(FLOW_BUILD)/reports/ihp-sg13g2/gsq/r11_132/3_scan_chains.rpt
+METAL_CHAINS_r11_137 := $(FLOW_BUILD)/reports/ihp-sg13g2/gsq/r11_137/3_scan_chains.rpt
 
 floorplan_check = openroad -python -exit scripts/check_floorplan.py $(ROUNDS)/$(1)/6_final.odb \
     --placed $(RESULTS)/3_3_place_gp.odb --plan $(PLAN)/floorplan.json \
@@ -305,33 +312,82 @@ floorplan_check = openroad -python -exit scripts/check_floorplan.py $(ROUNDS)/$(
 
 outline_check = $(PYTHON_EXE) scripts/check_outline.py $(ROUNDS)/$(1)/6_final.gds --plan $(PLAN)/floorplan.json
 
+# One revision: $(1) configuration, $(2) variant, $(3) chain report
+define revision_signoff
+	signoff run signoff/$(1).toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(1).log; \
+	tail -1 build/signoff/$(1).log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(call floorplan_check,$(2)) || status=1; \
+	$(call outline_check,$(2)) || status=1; \
+	SCAN_OUT=build/scan-$(2) SCAN_REPORT=$(3) scripts/run_scan_shift.sh $(ROUNDS)/$(2)/6_final.odb || status=1; \
+	$(MAKE) views VARIANT=$(2) || status=1
+endef
+
+# XOR of a revision's layout with its start: $(1) start, $(2) revision, $(3) option
+define layout_xor
+	$(PYTHON_EXE) scripts/gds_xor.py $(ROUNDS)/$(1)/6_final.gds $(ROUNDS)/$(2)/6_final.gds $(3) \
+	    > build/signoff/gds_xor_$(2).log 2>&1 || status=1; \
+	cat build/signoff/gds_xor_$(2).log
+endef
+
+# Verdict of a part, kept for the summary
+define part_status
+	if [ $$status -ne 0 ]; then echo FAIL > $(SIGNOFF_STATUS)/$(1); else echo PASS > $(SIGNOFF_STATUS)/$(1); fi
+endef
+
 .PHONY: signoff
 signoff:
 	$(MAKE) place
 	$(MAKE) gds
 	$(MAKE) routed-spef
 	$(MAKE) close
-	mkdir -p build/signoff; status=0; \
-	signoff run signoff/gsq.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq.log; \
-	tail -1 build/signoff/gsq.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(call floorplan_check,closed) || status=1; \
-	$(call outline_check,closed) || status=1; \
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) signoff-base
+	$(MAKE) synth-r11 > build/signoff/synth_r11.log 2>&1 || echo FAIL > $(SIGNOFF_STATUS)/synth_r11
+	$(MAKE) -j2 signoff-132 signoff-137
+	@echo "make signoff: parts"
+	@for part in base synth_r11 r11_132 eco137 r11_137; do \
+	    printf "  %-10s %s\n" $$part "$$(cat $(SIGNOFF_STATUS)/$$part 2> /dev/null || echo MISSING)"; \
+	done
+	@if grep -q FAIL $(SIGNOFF_STATUS)/* || [ $$(ls $(SIGNOFF_STATUS) | grep -v synth_r11 | wc -l) -ne 4 ]; then \
+	    echo "make signoff: FAILED"; exit 1; \
+	else \
+	    echo "make signoff: PASSED"; \
+	fi
+
+# The signed-off 132 MHz base revision
+.PHONY: signoff-base
+signoff-base:
+	mkdir -p build/signoff $(SIGNOFF_STATUS); status=0; \
+	$(call revision_signoff,gsq,closed,$(BASE_CHAINS)); \
+	$(MAKE) spares-check SPARE_DATABASES=$(ROUNDS)/closed/6_final.odb || status=1; \
 	scripts/run_xcheck.sh || status=1; \
-	SCAN_REPORT=$(REPORTS)/3_scan_chains.rpt scripts/run_scan_shift.sh $(ROUNDS)/closed/6_final.odb || status=1; \
-	$(MAKE) views VARIANT=closed || status=1; \
+	$(call part_status,base)
+
+# Release 1.1 at 132 MHz, in metal only on the signed-off base
+.PHONY: signoff-132
+signoff-132:
+	mkdir -p $(SIGNOFF_STATUS); status=0; \
+	$(MAKE) metal132 || status=1; \
+	$(call revision_signoff,gsq_r11,r11_132,$(METAL_CHAINS_r11_132)); \
+	XCHECK_OUT=build/xcheck-r11 GSQ_DESIGN=$(R11_DESIGN) scripts/run_xcheck.sh || status=1; \
+	$(call layout_xor,closed,r11_132,--metal-only); \
+	$(call part_status,r11_132)
+
+# The 137.5 MHz base revision by timing ECO, then release 1.1 on it
+.PHONY: signoff-137
+signoff-137:
+	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/gsq_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/gsq_eco.log; \
-	tail -1 build/signoff/gsq_eco.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(call floorplan_check,eco137) || status=1; \
-	$(call outline_check,eco137) || status=1; \
-	SCAN_OUT=build/scan-eco SCAN_REPORT=$(REPORTS)/3_scan_chains.rpt \
-	    scripts/run_scan_shift.sh $(ROUNDS)/eco137/6_final.odb || status=1; \
-	$(MAKE) views VARIANT=eco137 || status=1; \
-	$(PYTHON_EXE) scripts/gds_xor.py $(ROUNDS)/closed/6_final.gds $(ROUNDS)/eco137/6_final.gds \
-	    > build/signoff/gds_xor.log 2>&1 || status=1; \
-	cat build/signoff/gds_xor.log; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: PASSED"; fi; \
-	exit $$status
+	$(call revision_signoff,gsq_eco,eco137,$(BASE_CHAINS)); \
+	$(MAKE) spares-check SPARE_DATABASES=$(ROUNDS)/eco137/6_final.odb || status=1; \
+	$(call layout_xor,closed,eco137,); \
+	$(call part_status,eco137); \
+	status=0; \
+	$(MAKE) metal137 || status=1; \
+	$(call revision_signoff,gsq_r11_eco,r11_137,$(METAL_CHAINS_r11_137)); \
+	$(call layout_xor,eco137,r11_137,--metal-only); \
+	$(call part_status,r11_137)
 
 # ==============================================================================
 # Continuous integration
@@ -360,6 +416,18 @@ bench:
 
 bench-r11: r11-source
 	signoff run signoff/gsq_r11.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-r11
+
+# Mutants of release 1.1's ERROR response. The default draw holds none of
+# them, so this target runs the draws of these seeds, which do. It stays out
+# of ci because each seed takes about three minutes.
+R11_MUTANT_SEEDS ?= 1 2 5 10
+
+.PHONY: mutants-r11
+mutants-r11: r11-source
+	for seed in $(R11_MUTANT_SEEDS); do \
+	    signoff run signoff/gsq_r11.toml --only mutants -j 4 --seed $$seed \
+	        --out build/signoff/mutants-r11-seed$$seed || exit 1; \
+	done
 
 # Four-state check that no control output is unknown after reset
 .PHONY: xcheck xcheck-r11

@@ -1,16 +1,26 @@
 # ==============================================================================
 # views.mk
-# Hand-off views of the two signed-off revisions
+# Hand-off views of the signed-off revisions
 # ==============================================================================
 
-# Folder, sign-off run and clk_core period of each revision
-VIEWS_NAME_closed    := gsq_132mhz
-VIEWS_SIGNOFF_closed := $(PROJECT_ROOT)/build/signoff/gsq
-VIEWS_PERIOD_closed  := 7.575
+# Folder, sign-off run and clk_core period of each revision. The base
+# revisions carry release 1.0's function and the spare cells; the changed
+# revisions are release 1.1, made from them in metal only.
+VIEWS_NAME_closed     := gsq_132mhz_base
+VIEWS_SIGNOFF_closed  := $(PROJECT_ROOT)/build/signoff/gsq
+VIEWS_PERIOD_closed   := 7.575
 
-VIEWS_NAME_eco137    := gsq_137p5mhz
-VIEWS_SIGNOFF_eco137 := $(PROJECT_ROOT)/build/signoff/gsq_eco
-VIEWS_PERIOD_eco137  := 7.273
+VIEWS_NAME_eco137     := gsq_137p5mhz_base
+VIEWS_SIGNOFF_eco137  := $(PROJECT_ROOT)/build/signoff/gsq_eco
+VIEWS_PERIOD_eco137   := 7.273
+
+VIEWS_NAME_r11_132    := gsq_132mhz
+VIEWS_SIGNOFF_r11_132 := $(PROJECT_ROOT)/build/signoff/gsq_r11
+VIEWS_PERIOD_r11_132  := 7.575
+
+VIEWS_NAME_r11_137    := gsq_137p5mhz
+VIEWS_SIGNOFF_r11_137 := $(PROJECT_ROOT)/build/signoff/gsq_r11_eco
+VIEWS_PERIOD_r11_137  := 7.273
 
 VIEWS_DIR     := $(PROJECT_ROOT)/build/handoff/$(VIEWS_NAME_$(VARIANT))
 VIEWS_REPORTS := $(VIEWS_DIR)/reports
@@ -19,7 +29,7 @@ VIEWS_MODES   := func shift
 VIEWS_CORNERS := slow typ fast
 VIEWS_JOBS    ?= 3
 
-# Both revisions keep the base's floorplan and its keep-out box
+# Every revision keeps the base's floorplan and its keep-out box
 VIEWS_PLAN    := $(FLOW_BUILD)/plan/base/floorplan.json
 VIEWS_KEEPOUT  = $(shell python3 -c "import json; print(*json.load(open('$(VIEWS_PLAN)'))['keepout'])")
 
@@ -30,11 +40,12 @@ VIEWS_LIBERTY  = $(shell $(ORFS) FLOW_VARIANT=$(VARIANT) print-SLOW_LIB_FILES | 
 # Targets
 # ==============================================================================
 
-# VARIANT=closed gives the 132 MHz views, VARIANT=eco137 the 137.5 MHz ones
+# VARIANT=closed and eco137 give the base revisions' views, r11_132 and
+# r11_137 those of release 1.1
 .PHONY: views
 views:
 	@test -n "$(VIEWS_NAME_$(VARIANT))" || \
-	    { echo "views: VARIANT=closed (132 MHz) or VARIANT=eco137 (137.5 MHz)"; exit 1; }
+	    { echo "views: VARIANT=closed, eco137, r11_132 or r11_137"; exit 1; }
 	@test -f "$(RESULTS)/6_final.odb" -a -f "$(RESULTS)/6_final.gds" || \
 	    { echo "views: no final database and GDS under $(RESULTS)"; exit 1; }
 	@test -f "$(VIEWS_PLAN)" || { echo "views: no floorplan at $(VIEWS_PLAN)"; exit 1; }
@@ -45,11 +56,13 @@ views:
 	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views-folder VARIANT=$(VARIANT) NUM_CORES=1
 	cat $(VIEWS_DIR)/README.txt
 
-# Both revisions
+# Every revision
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory views VARIANT=closed
 	$(MAKE) --no-print-directory views VARIANT=eco137
+	$(MAKE) --no-print-directory views VARIANT=r11_132
+	$(MAKE) --no-print-directory views VARIANT=r11_137
 
 # ==============================================================================
 # Sessions

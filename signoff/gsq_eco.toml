@@ -132,12 +132,12 @@ mode     = "func"
 [[fault]]
 name    = "lef_keepout_shape"
 build   = "python3 tests/faults/lef_keepout_shape.py"
-command = "python3 scripts/check_lef_keepout.py build/handoff/gsq_132mhz/gsq_top.lef --plan build/flow/plan/base/floorplan.json"
+command = "python3 scripts/check_lef_keepout.py build/handoff/gsq_132mhz_base/gsq_top.lef --plan build/flow/plan/base/floorplan.json"
 says    = "FAIL  lef_keepout"
 
 [[fault]]
 name    = "liberty_arc"
 build   = "python3 tests/faults/liberty_arc.py"
-command = "python3 scripts/compare_liberty.py --odb build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb --liberty build/handoff/gsq_132mhz/gsq_top_slow.lib --spef build/handoff/gsq_132mhz/gsq_top_slow.spef --sdc flow/constraints/gsq_func.sdc --corner slow --period 7.575 --threads 2 --out build/liberty-fault"
+command = "python3 scripts/compare_liberty.py --odb build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb --liberty build/handoff/gsq_132mhz_base/gsq_top_slow.lib --spef build/handoff/gsq_132mhz_base/gsq_top_slow.spef --sdc flow/constraints/gsq_func.sdc --corner slow --period 7.575 --threads 2 --out build/liberty-fault"
 says    = "FAIL  setup"
-needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb", "build/handoff/gsq_132mhz/gsq_top_slow.spef"]
+needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb", "build/handoff/gsq_132mhz_base/gsq_top_slow.spef"]
