@@ -57,3 +57,49 @@ close:
 .PHONY: eco
 eco:
 	$(call timing_round,closed,eco137,7.273,$(CLOSED_SPEF))
+
+# ==============================================================================
+# Release 1.1 on spare cells, metal only
+# ==============================================================================
+
+# The change reconnects spare cells of a signed-off revision and reroutes
+# only the nets that it touches. It starts from the revision's database and
+# the sign-off extraction of it, and writes 6_1_fill of its own variant.
+# METAL_SCAN=join puts the new flop into chain 7, METAL_SCAN=off leaves it out.
+ECO_SPEF      := $(PROJECT_ROOT)/build/signoff/gsq_eco/parasitics
+BASE_CHAINS   := $(FLOW_BUILD)/reports/ihp-sg13g2/gsq/base/3_scan_chains.rpt
+SPARE_PATTERN ?= spare_*
+METAL_SCAN    ?= join
+
+# One change: $(1) start variant, $(2) changed variant, $(3) SPEF folder
+define metal_round
+	test -f "$(ROUNDS)/$(1)/6_final.odb" || \
+	    { echo "metal: no routed database at $(ROUNDS)/$(1)/6_final.odb"; exit 1; }
+	test -f "$(BASE_CHAINS)" || \
+	    { echo "metal: no chain report at $(BASE_CHAINS)"; exit 1; }
+	slow=$$(ls $(3)/slow*.spef 2> /dev/null | head -1); \
+	fast=$$(ls $(3)/fast*.spef 2> /dev/null | head -1); \
+	test -n "$$slow" -a -n "$$fast" || \
+	    { echo "metal: no sign-off SPEF of $(1) under $(3)"; exit 1; }; \
+	test "$$slow" -nt "$(ROUNDS)/$(1)/6_final.odb" -a "$$fast" -nt "$(ROUNDS)/$(1)/6_final.odb" || \
+	    { echo "metal: the SPEF under $(3) is older than $(1)"; exit 1; }; \
+	$(ROUND_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_metal.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_metal GSQ_ECO_BASE=$(ROUNDS)/$(1) \
+	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast GSQ_SCAN_REPORT=$(BASE_CHAINS) \
+	    GSQ_SPARE_PATTERN='$(SPARE_PATTERN)' GSQ_METAL_SCAN=$(METAL_SCAN)
+	$(ROUND_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
+	cp $(ROUNDS)/$(2)/6_1_fill.sdc $(ROUNDS)/$(2)/6_final.sdc
+	openroad -python -exit scripts/check_eco_cap.py $(ROUNDS)/$(1)/6_final.odb $(ROUNDS)/$(2)/6_final.odb
+endef
+
+.PHONY: metal132
+metal132:
+	$(call metal_round,closed,r11_132,$(CLOSED_SPEF))
+
+.PHONY: metal137
+metal137:
+	$(call metal_round,eco137,r11_137,$(ECO_SPEF))
+
+# Both changed revisions
+.PHONY: metal
+metal: metal132 metal137

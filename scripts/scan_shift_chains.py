@@ -16,6 +16,7 @@ SCAN_ENABLE = "scan_en"
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|clkbuf|dlygate4sd[123])_\d+$")
 INVERTER_MASTER = re.compile(r"^sg13g2_(inv|clkinv)_\d+$")
 CLOCK_GATE_MASTER = re.compile(r"^sg13g2_(s?lgcp)_\d+$")
+TIE_MASTER = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -301,6 +302,12 @@ class Graph:
                     pending.append((self.pin_net(instance, "Y"), not inverted))
         return found
 
+    def clock_tied(self, flop):
+        """Whether a flop's clock pin is held by a tie cell"""
+        drivers = self.drivers.get(self.pin_net(flop, "CLK"), [])
+        return len(drivers) == 1 and drivers[0][0] != "assign" and \
+            TIE_MASTER.match(self.master(drivers[0][0])) is not None
+
     def source_port(self, net, through_gates):
         """The input port that drives a net through buffers and, if asked, clock gates"""
         seen = set()
@@ -445,26 +452,23 @@ def trace(arguments):
             "flops": flops,
         })
 
-    # Spare flops have their clock pin on a tie cell until a change in metal
-    # connects them, and stay off the chains
-    spares = [flop for flop in scan_flops
-              if any(re.match(r"^sg13g2_tie(lo|hi)$", graph.master(instance))
-                     for instance, _ in graph.drivers.get(graph.pin_net(flop, "CLK"), []))]
-    unchained = [flop for flop in scan_flops if flop not in claimed and flop not in spares]
+    # Spare flops have their clock pin on a tie cell and stay off the chains
+    held = [flop for flop in scan_flops if flop not in claimed and graph.clock_tied(flop)]
+    unchained = [flop for flop in scan_flops if flop not in claimed and flop not in held]
     if unchained:
         errors.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
-    result["spare_flops"] = len(spares)
     plain = sorted(instance for instance, (master, _) in netlist.instances.items()
                    if re.match(r"^sg13g2_df", master))
     if plain:
         errors.append(f"{len(plain)} flops without scan, first {plain[0]}")
     result["scan_flops"] = len(scan_flops)
+    result["held_spares"] = len(held)
 
     with open(arguments.output, "w") as handle:
         json.dump(result, handle, indent=1)
 
     print(f"netlist {arguments.netlist}: {len(netlist.instances)} instances, "
-          f"{len(scan_flops)} scan flops, {len(spares)} of them spares with a tied clock")
+          f"{len(scan_flops)} scan flops, {len(held)} of them spares with a tied clock")
     for error in errors:
         print(f"TRACE ERROR {error}")
     for chain in result["chains"]:
