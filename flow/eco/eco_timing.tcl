@@ -222,16 +222,52 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# A resized cell that legalization moved gets its start master and place
+# back, because the revision keeps every start cell where it was. Its nets
+# are still rerouted, since the repair may have taken their wires.
+set undone {}
+foreach name $resized {
+    set inst [$block findInst $name]
+    if {[dict get $base_places $name] ne [$inst getLocation]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $base_masters $name]]
+        $inst setLocation {*}[dict get $base_places $name]
+        lappend undone $name
+    }
+}
+if {$undone ne {}} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 1008 "ECO repair: [llength $undone] resizes undone, since legalization moved them: $undone"
+}
 check_placement -verbose
 
+set kept {}
 set moved 0
 foreach name $resized {
+    if {[lsearch -exact $undone $name] >= 0} {
+        continue
+    }
+    lappend kept $name
     if {[dict get $base_places $name] ne [[$block findInst $name] getLocation]} {
         incr moved
     }
 }
+set resized $kept
 set touched [expr {[llength $added] + [llength $resized] + $removed}]
 utl::info FLW 1003 "ECO repair: [llength $added] added, [llength $resized] resized ($moved of them moved), $removed removed, $touched touched of $cap."
+if {$moved} {
+    utl::error FLW 1009 "ECO repair moved $moved resized cells; the round is not routed."
+}
 if {$touched > $cap} {
     utl::error FLW 1004 "ECO repair touched $touched instances, over the cap of $cap; the round is not routed."
 }
