@@ -229,6 +229,7 @@ routed-report:
 # them (mode flow), on a routed database with the sign-off extraction
 EXCEPTIONS_DATABASE  ?= $(FLOW_BUILD)/results/ihp-sg13g2/gsq/closed/6_final.odb
 EXCEPTIONS_SPEF_DIR  ?= $(SIGNOFF_OUT)/parasitics
+EXCEPTIONS_SPEF      ?=
 EXCEPTIONS_FUNC_SDC  ?= flow/constraints/gsq_func.sdc
 EXCEPTIONS_SHIFT_SDC ?= flow/constraints/gsq_shift.sdc
 EXCEPTIONS_MODES     ?= func shift flow
@@ -251,7 +252,7 @@ define exceptions_session
 	GSQ_MODE=$(1) GSQ_CORNER=$(2) GSQ_SDC=$(exceptions_sdc_$(1)) \
 	    GSQ_CELL_LIB=$(exceptions_cell_lib_$(2)) GSQ_MACRO_LIB_DIR=$(exceptions_macro_lib_dir) \
 	    GSQ_MACRO_CORNER=$(exceptions_macro_corner_$(2)) GSQ_DATABASE=$(EXCEPTIONS_DATABASE) \
-	    GSQ_SPEF=$$(ls $(EXCEPTIONS_SPEF_DIR)/$(2)*.spef 2> /dev/null | head -1) \
+	    GSQ_SPEF=$(or $(EXCEPTIONS_SPEF),$$(ls $(EXCEPTIONS_SPEF_DIR)/$(2)*.spef 2> /dev/null | head -1)) \
 	    GSQ_EXCEPTIONS_OUT=$(EXCEPTIONS_OUT)/$(1)_$(2).tsv \
 	    openroad -no_splash -threads $(EXCEPTIONS_THREADS) -exit scripts/exception_endpoints.tcl \
 	    > $(EXCEPTIONS_OUT)/$(1)_$(2).log 2>&1 || \

@@ -9,10 +9,10 @@ set database build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb
 read_db $database
 set block [ord::get_db_block]
 
-# First two scan flops by name
+# First two chained scan flops by name, the held spares left out
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
         lappend flops [$inst getName]
     }
 }
