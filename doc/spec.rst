@@ -1114,7 +1114,11 @@ beside it, and its reset to the reset of its neighbours, by metal only.
 
 The spare flip-flops are not on the scan chains. The chains are stitched
 after global placement, before the spares exist, and a spare's SCE and SCD
-are tied low. A flip-flop that a change brings into use stays off the chains.
+are tied low. The scan shift check and the floorplan check count a scan
+flip-flop whose clock pin is on a tie cell as a held spare, not as a flop
+missing from the chains. A flip-flop that a change brings into use joins the
+chain of its clock by rewiring, between two neighbouring flops of that
+chain, so that the chain stays complete (section 16.3).
 
 The spares are kept by every later stage. Each spare instance and each of
 its tie nets is marked dont_touch, so the repairs of detailed placement,
@@ -1410,7 +1414,65 @@ eco/release_1_1, which make applies to a copy of the sources. The copy is
 the reference of the two changed revisions, which are made from the base
 revisions in metal only.
 
-16.3 Reserve in the base
+16.3 Change in metal only
+-------------------------
+
+Release 1.1 is made from each signed-off base revision by a change in metal
+only, as it would be made once the chip's base layers exist.
+``flow/eco/eco_metal.tcl`` maps the change onto the spare cells of section
+13.8 and onto existing nets, found by register and port name. It takes for
+each gate the nearest free spare of a suitable cell, in a fixed order, and
+connects it by moving spare inputs off their tie nets and driving new nets
+from spare outputs. It adds, removes, moves and resizes no cell, and stops
+if any cell differs from its start. It then reroutes only the nets that it
+touched, by incremental global routing and detailed routing, and writes a
+new variant of the flow, which the flow's last stages finish as in a timing
+round.
+
+The spare cells that the change uses on the 132 MHz base of run 025 are
+given below, with the Manhattan distance from each spare to the mean place
+of the logic that it joins. The clusters carry no AND or OR gate, so the
+multiplexers form the OR of ``hresp`` and the two ID bits.
+
+================  ================  ==========  ============  =============================================
+Role              Spare             Cell        Distance      Function
+================  ================  ==========  ============  =============================================
+upper_zero        spare_32_nor4_0   nor4_1      87.9 um       offset bits 9 to 6 all 0
+middle_zero       spare_32_nor3_0   nor3_1      80.7 um       offset bits 5 to 3 all 0
+low_not_seven     spare_32_nand3_0  nand3_1     60.4 um       offset bits 2 to 0 not all 1
+unmapped          spare_32_nand3_1  nand3_1     4.7 um        offset above 6
+ready             spare_32_nand2_1  nand2_1     23.0 um       not the first ERROR cycle
+ready_port        spare_32_buf_0    buf_2       54.4 um       ``hreadyout`` port buffer
+error_first       spare_32_inv_0    inv_1       7.4 um        first ERROR cycle
+error_second      spare_32_flop_0   sdfrbpq_1   54.1 um       second ERROR cycle, on ``hclk``
+response          spare_32_mux2_0   mux2_1      35.7 um       OR of the two cycles
+response_port     spare_31_buf_0    buf_2       122.7 um      ``hresp`` port buffer
+low_zero          spare_31_nor3_0   nor3_1      133.5 um      offset bits 2 to 0 all 0
+offset_nonzero    spare_31_nand3_0  nand3_1     53.7 um       offset other than 0
+offset_zero       spare_31_inv_0    inv_1       13.9 um       offset 0, the ID word
+id_bit0           spare_31_mux2_0   mux2_1      95.2 um       read data bit 0, 0 for ID
+id_bit1           spare_26_mux2_0   mux2_1      214.5 um      read data bit 1, 1 for ID
+================  ================  ==========  ============  =============================================
+
+Every port must be driven by a buffer, so spare buffers drive ``hreadyout``
+and ``hresp``, whose tie cells stay in place with their outputs open. The
+gates of the two ID bits go between the existing read-data logic and its
+port buffer, for the same reason. The flop's clock pin joins the ``hclk``
+leaf net that is nearest it and has room under the fanout limit of 8, and its
+reset pin joins the reset net of ``u_ahb.data_phase``. The flop joins chain 7
+between ``u_ahb.host_list_cycles[23]`` and ``u_ahb.host_list_cycles[29]``,
+with its SCE on the chain's enable net, so chain 7 holds 149 flops. On run
+025 the change rerouted 43 nets, with no routing or antenna violation left.
+
+``signoff/gsq_r11.toml`` and ``signoff/gsq_r11_eco.toml`` sign off the two
+changed revisions. Each keeps the base layers, ports, pins, pin order and
+outline of its start under a [frozen] table, proves the final netlist
+against the synthesized netlist of the patched sources, and runs the
+patched bench on the RTL and on both netlists. ``scripts/gds_xor.py
+--metal-only`` compares each changed layout with its start and fails if a
+layer other than Metal1 to TopMetal2 and their vias differs.
+
+16.4 Reserve in the base
 ------------------------
 
 The base keeps placement density and Metal5 tracks in reserve for the ECO,
