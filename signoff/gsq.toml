@@ -165,6 +165,6 @@ needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.gds"]
 [[fault]]
 name    = "exception_no_object"
 patch   = "tests/faults/exception_no_object.patch"
-command = "make exceptions EXCEPTIONS_MODES=func EXCEPTIONS_CORNERS=slow EXCEPTIONS_DATABASE=build/flow/results/ihp-sg13g2/gsq/base/6_final.odb EXCEPTIONS_SPEF=build/flow/results/ihp-sg13g2/gsq/base/6_final.spef EXCEPTIONS_OUT=build/exceptions-fault"
-says    = "EXCEPTIONS FAIL func slow"
+command = "make -s exceptions EXCEPTIONS_MODES=func EXCEPTIONS_CORNERS=slow EXCEPTIONS_DATABASE=build/flow/results/ihp-sg13g2/gsq/base/6_final.odb EXCEPTIONS_SPEF=build/flow/results/ihp-sg13g2/gsq/base/6_final.spef EXCEPTIONS_OUT=build/exceptions-fault"
+says    = "set_false_path -to names no object"
 needs   = ["build/flow/results/ihp-sg13g2/gsq/base/6_final.odb", "build/flow/results/ihp-sg13g2/gsq/base/6_final.spef"]
