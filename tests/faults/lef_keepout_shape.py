@@ -8,7 +8,7 @@ makes: the keep-out check of the abstract must then fail."""
 
 import json
 
-PATH = "build/handoff/gsq_132mhz/gsq_top.lef"
+PATH = "build/handoff/gsq_132mhz_base/gsq_top.lef"
 PLAN = "build/flow/plan/base/floorplan.json"
 
 with open(PLAN) as handle:

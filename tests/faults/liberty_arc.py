@@ -9,7 +9,7 @@ fail. The first setup_rising table value is moved by 0.1 ns."""
 
 import re
 
-PATH = "build/handoff/gsq_132mhz/gsq_top_slow.lib"
+PATH = "build/handoff/gsq_132mhz_base/gsq_top_slow.lib"
 
 with open(PATH) as handle:
     text = handle.read()
