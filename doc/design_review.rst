@@ -267,3 +267,94 @@ The reviewers also worked the cases below and found them sound.
 The sign-off configuration needs its reset crossing entries for the ``func``
 mode only, with entries of their own for ``shift``, because the reset bypass
 of ``shift`` is not the functional reset scheme.
+
+3. Review of release 1.1
+========================
+
+The spare cells, the change in metal only and the ERROR response of release
+1.1 were reviewed in the same way, against the statement of work, the
+specification's sections 13.8 and 16 and the interface document's sections
+on the AHB-Lite slave, after the first build of the four revisions (run 025)
+and before its figures were read. The review simulated ten bus cases on the
+patched RTL and found them as specified. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - ``hreadyout`` is now logic, and the bus returns it as ``hready``,
+       which enables the address phase. The locked budgets give the output
+       5.0 ns of external delay and the input 5.0 ns, so a design whose
+       ``hreadyout`` arrives at 4.7 ns passes sign-off and leaves the bus
+       0.3 ns to return it.
+     - medium
+     - No change of the budgets, which are the specification's. The
+       measured arrival is given to the chip team with the time left for
+       the bus (*Loganberry-GSQ Interface*, section 10.2).
+     - Run 025, 132 MHz release 1.1 with its sign-off extraction, slow
+       corner: ``hreadyout`` at 2.31 ns and ``hresp`` at 2.91 ns after the
+       ``hclk`` edge, 0.57 ns of clock insertion included.
+   * - T2
+     - The first change of one decode term and one state bit used 15 spares
+       from three clusters, not one, and took the only buffer and mux2 of
+       the two clusters beside the slave. A later change of the slave finds
+       no mux2 or buffer within about 120 um.
+     - medium
+     - The specification's claim that such a change fits in one cluster is
+       corrected. The base layers of both revisions are made, so the mix
+       and the count stay. A richer mix in the S1 gap and channel S is
+       left to the next base.
+     - The metal stage stops with "no free spare of CELL left" when a cell
+       runs out, seen on a base without spares.
+   * - T3
+     - The change adds a scan link between two chain-7 flops and loads on
+       ``data_offset``, ``data_phase``, the reset and enable nets, and can
+       leave an antenna on a long new net, while no cell may be added.
+     - medium
+     - Hold of the new links, fanout and slew are judged by sign-off in
+       both modes and at every corner. The stage stops if antenna repair
+       would add a diode, since it fails on any added cell.
+     - Run 025: both changed revisions passed slack (hold +0.052 ns at the
+       fast corner, chain-7 links +0.182 ns in the stage's own report),
+       electrical and antenna; no antenna violation after the change.
+   * - T4
+     - The metal-only XOR accepted a change on TopMetal1, which carries the
+       grid, and on TopMetal2, which is the chip's.
+     - low
+     - ``gds_xor.py --metal-only`` allows Metal1 to Metal5 and Via1 to Via4
+       only. The metal round also compares every supply shape with its
+       start (``scripts/check_eco_cap.py``).
+     - On run 025's layouts a TopMetal2 box added to the changed GDS makes
+       it fail, and the changed layout itself passes. Run 023's closed and
+       ECO layouts, which differ by added cells, fail on Activ, GatPoly and
+       Cont.
+   * - T5
+     - The spares were checked only up to global route, not on the
+       databases that the change starts from, and the 137.5 MHz change had
+       no figures.
+     - low
+     - ``make spares-check`` runs on both signed-off base databases in
+       ``make signoff``. The specification gives the change on both.
+     - Run 025: all 726 spares unchanged, fixed and held on the closed base
+       and the 137.5 MHz base.
+   * - T6
+     - The router may move wires of nets that the change did not touch, so
+       "only the touched nets" cannot be taken for granted.
+     - low
+     - Sign-off's frozen check counts the rerouted nets, and the clock and
+       port-skew checks run again on each changed revision.
+     - Run 025, 132 MHz: 43 nets touched, 44 rerouted by sign-off's count,
+       port skew 0.169 ns against the base's 0.170 ns.
+   * - T7
+     - The specification listed no scan shift or four-state check for the
+       changed revisions.
+     - low
+     - ``make signoff`` runs the scan shift on each changed database with
+       its own chain report, and the four-state check on the patched RTL.
+     - Run 025: SCAN PASS with chain 7 at 149 flops, XCHECK PASS.

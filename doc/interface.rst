@@ -813,4 +813,11 @@ The rules below bind the chip that integrates the block.
   slave's data phase. In the release 1.1 revisions it must not be tied high,
   because the slave would then take an address phase in the first cycle of
   an ERROR response.
+* In the release 1.1 revisions ``hreadyout`` and ``hresp`` are decoded from
+  the slave's registers, and ``hready`` must come back within the input
+  budget of 5.0 ns after the ``hclk`` edge. In run 025, at the slow corner
+  with the sign-off extraction, ``hreadyout`` was valid 2.31 ns and
+  ``hresp`` 2.91 ns after the edge at the ``hclk`` pin, so the bus has about
+  2.7 ns to return ``hready``. The output budget of 5.0 ns alone would leave
+  it 0.3 ns.
 * ``test_mode`` and ``scan_en`` are held low in functional operation.

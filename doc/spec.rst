@@ -1073,10 +1073,14 @@ sg13g2_sdfrbpq_1      2      new state bit
 sg13g2_tielo          6      tie cells of the cluster's inputs
 ====================  =====  ==============================================
 
-A change of the size of a new decode term and state bit, such as one NOR4,
-one NOR3, two NAND3, two NAND2, two inverters, one AND-OR gate and one
-flip-flop, fits in one cluster. The AHB slave, which is placed in the S1
-gap, channel S and the S2 channel, has a cluster in each of the three.
+The gates of a new decode term and state bit, such as one NOR4, one NOR3,
+two NAND3, two NAND2, two inverters, one AND-OR gate and one flip-flop, are
+in one cluster. A change also needs its ORs, its port buffers and its
+changes of existing read data, so release 1.1, a change of that size, took
+15 spares from three clusters (section 16.3). The AHB slave, which is
+placed in the S1 gap, channel S and the S2 channel, has a cluster in each of
+the three. After release 1.1 the two clusters beside it hold no mux2 and no
+buffer.
 
 The number of clusters is 1.5% of the placed standard cells at the resize
 stage, counted without ties, divided by the 16 logic cells of a cluster and
@@ -1129,31 +1133,34 @@ before the mark is set, since global connection skips a marked instance.
 ``make spares-check`` compares each stage's database with the report of
 the resize stage, and fails on a spare that is missing, resized, moved, not
 fixed, not marked, without supply, with an input off its cluster's tie or
-with a driven output. In the build below it passed at every stage from the
-resize stage to global route.
+with a driven output. In run 025 it passed at every stage from the resize
+stage to global route, and on the signed-off databases of both base
+revisions, which ``make signoff`` checks.
 
-The figures below come from the global route of the base variant, build of
-2026-12-26 03:30 UTC, which started from the globally placed database of
-run 023, and are compared with the global route of run 023. Setup is at
-7.575 ns, with the flow's estimate of the global routes at the slow corner.
+The figures below come from run 025, the first build of the base with
+spares, and are compared with run 023 of release 1.0. The share of spares
+is the stage's own, counted against the cells placed at the resize stage.
+Setup is at 7.575 ns at the slow corner, with the flow's estimate at global
+route and sign-off's extraction on the closed base.
 
 =================================  ====================  ====================
-Figure                             Build with spares     Run 023
+Figure                             Run 025               Run 023
 =================================  ====================  ====================
 clusters                           33                    none
 spare cells, logic and ties        528 and 198           none
-standard cells at global route     37,755                37,052
-spare logic cells of those         1.40%                 none
-spare cells with ties of those     1.92%                 none
-standard-cell area                 577,542 um\ :sup:`2`  568,149 um\ :sup:`2`
-utilization of the design area     65%                   65%
+spare logic cells of placed cells  1.49%                 none
+spare cells with ties              2.04%                 none
+placed cells, closed base          37,760                37,059
+standard-cell area, closed base    577,602 um\ :sup:`2`  568,187 um\ :sup:`2`
 global-route overflow              0                     0
-setup WNS                          +0.006 ns             +0.057 ns
-hold WNS                           +0.120 ns             +0.137 ns
+setup WNS at global route          +0.006 ns             +0.057 ns
+hold WNS at global route           +0.120 ns             +0.137 ns
+setup, closed base, sign-off       +0.374 ns             +0.251 ns
+setup at 7.273 ns, sign-off        +0.075 ns             +0.008 ns
 =================================  ====================  ====================
 
 The largest distance from a point of each region to its nearest cluster,
-in Manhattan distance, is given below for the same build.
+in Manhattan distance, is given below for run 025.
 
 ===========  ========  ================
 Region       Clusters  Largest distance
@@ -1177,7 +1184,10 @@ which runs 50 um further west than in run 023. A trial build without a
 cluster in the S2 channel, and with none in channel S below it, left the
 same path at -0.163 ns after repair at global route, so the difference is
 taken as the spread of this long route under small changes of placement
-rather than as the cost of one cluster.
+rather than as the cost of one cluster. After detailed routing the closed
+base reads better than run 023's at the sign-off extraction, and the
+137.5 MHz revision meets 7.273 ns by +0.075 ns against +0.008 ns, so no
+cluster was moved for this path.
 
 14. Power grid
 ==============

@@ -8,7 +8,8 @@
 Prints the area and shape count of the XOR on each layer that differs, and
 the total. With --expect-equal it fails unless the XOR is empty on every
 layer. With --metal-only it fails if a layer other than the metal and via
-layers differs, as a change made in metal only requires. Usage:
+layers of Metal1 to Metal5 differs, as a change made in metal only
+requires. Usage:
 
     $PYTHON_EXE scripts/gds_xor.py FIRST.gds SECOND.gds [--expect-equal | --metal-only]
 """
@@ -19,8 +20,9 @@ import time
 
 import klayout.db as db
 
-# Metal1 to Metal5, TopMetal1, TopMetal2 and the vias between them, every
-# datatype. Cont is left out: it is made with the base layers.
+# The signal layers, Metal1 to Metal5 and the vias between them, every
+# datatype. Cont is made with the base layers, TopMetal1 carries the grid
+# and TopMetal2 is the chip's, so a change there fails too.
 METAL_AND_VIA_LAYERS = {
     8: "Metal1",
     19: "Via1",
@@ -31,10 +33,6 @@ METAL_AND_VIA_LAYERS = {
     50: "Metal4",
     66: "Via4",
     67: "Metal5",
-    125: "TopVia1",
-    126: "TopMetal1",
-    133: "TopVia2",
-    134: "TopMetal2",
 }
 
 
@@ -96,7 +94,7 @@ def main():
         box = difference.bbox().to_dtype(first.dbu)
         total_area += area
         total_shapes += shapes
-        name = METAL_AND_VIA_LAYERS.get(key[0], "base layer")
+        name = METAL_AND_VIA_LAYERS.get(key[0], "not allowed")
         print(f"DIFF  layer {key[0]:>3}/{key[1]:<3} {name:<10} {shapes} shapes, {area:.3f} um2, within {box}")
 
     print(f"INFO  layers                   {len(layers)} compared, {differing} differ")
