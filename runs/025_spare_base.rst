@@ -158,7 +158,7 @@ The project's own checks passed on every revision, as listed below.
    SCAN PASS   chain 7 hclk 148 flops (base revisions), 149 flops (release 1.1)
    spares 6_final.odb  listed 726 found 726 missing 0 resized 0 moved 0 ...   (closed, eco137)
    XCHECK PASS words 40 vertices 8                        (frozen and patched RTL)
-   GDS XOR PASS only metal and via layers differ (9 layers)   (closed against r11_132)
+   GDS XOR PASS only metal and via layers differ (9 layers)   (closed against r11_132, eco137 against r11_137)
 
 5. Release 1.1 in metal only
 ============================
@@ -210,6 +210,10 @@ Metal1 to Metal5 and Via1 to Via4 differ, within a box from (836, 3) to
    DIFF  layer  67/0   Metal5     21 shapes, 18.070 um2
    INFO  XOR                      2115 shapes, 813.512 um2
    GDS XOR PASS only metal and via layers differ (9 layers)
+
+The 137.5 MHz change against its start gave the same nine layers, 2,115
+shapes and 813.512 um2, with the version of the check that allows Metal1
+to Metal5 and Via1 to Via4 only.
 
 The new outputs meet their budget with room. With the sign-off extraction
 of the 132 MHz change at the slow corner, ``hreadyout`` arrives 2.31 ns and
