@@ -7,57 +7,178 @@ Loganberry-GSQ Chip Integration
 
 Loganberry-GSQ is the display-list geometry sequencer of an avionics
 graphics processor. It is delivered to the chip as one flat hard block,
-``gsq_top``, in IHP SG13G2, with eight SRAM macros inside it. The block is
-delivered in two revisions that share one floorplan. The base revision is
-signed off at 132 MHz, and the ECO revision at 137.5 MHz.
+``gsq_top``, in IHP SG13G2, with eight SRAM macros inside it. Every
+revision of the block shares one floorplan, one set of pins and one supply
+grid.
 
-Every figure in this datasheet comes from run 023, which was made from a
-clean clone of commit 77421ac, or was read from that run's databases,
-extraction, reports and hand-off views. The revisions are listed below with
-their sign-off figures from that run.
+1.1 Revisions
+-------------
 
-========  ====================  ========  ========================  ============  ============
-Revision  ``clk_core``          Variant   Sign-off configuration    Setup slack,  Hold slack,
-                                                                    slow corner   fast corner
-========  ====================  ========  ========================  ============  ============
-base      132 MHz (7.575 ns)    closed    ``signoff/gsq.toml``      +0.251 ns     +0.071 ns
-ECO       137.5 MHz (7.273 ns)  eco137    ``signoff/gsq_eco.toml``  +0.008 ns     +0.071 ns
-========  ====================  ========  ========================  ============  ============
+Release 1.1 is delivered in two revisions, at 132 MHz and at 137.5 MHz,
+and these are the revisions that a chip integrates. Each is made from a
+base revision of the same frequency by a change in metal only, on spare
+cells that the base carries (*Loganberry-GSQ Specification*, sections 13.8
+and 16.3). The two base revisions carry the function of release 1.0 and are
+delivered as the start of that change. The revisions are listed below.
 
-The closing round of the base revision touched no instance. The ECO round
-starts from the closed base database and repairs it at 7.273 ns. In run 023
-it added 12 buffers and rerouted 18 nets, as its log reports below.
+==================  ============  ====================  ========  ==========  ==========================
+Revision            Function      ``clk_core``          Variant   ID          Views
+==================  ============  ====================  ========  ==========  ==========================
+release 1.1, 132    release 1.1   132 MHz (7.575 ns)    r11_132   0x47535102  ``gsq_132mhz``
+release 1.1, 137.5  release 1.1   137.5 MHz (7.273 ns)  r11_137   0x47535102  ``gsq_137p5mhz``
+base, 132           release 1.0   132 MHz (7.575 ns)    closed    0x47535101  ``gsq_132mhz_base``
+base, 137.5         release 1.0   137.5 MHz (7.273 ns)  eco137    0x47535101  ``gsq_137p5mhz_base``
+==================  ============  ====================  ========  ==========  ==========================
+
+The base at 132 MHz is the flow's routed database after its closing round.
+The base at 137.5 MHz is made from it by the timing ECO round, with the
+function unchanged. Each release 1.1 revision is made from the base of its
+frequency. A chip that has fixed its base layers on one base revision can
+therefore take the release 1.1 revision of the same frequency as a change
+of its metal layers and vias only.
+
+Every figure in this datasheet comes from run 025, a build of all four
+revisions, or was read from that run's databases, extraction, sign-off
+reports and hand-off views. The sign-off of each revision in run 025 is
+listed below with its worst setup slack at the slow corner and its worst
+hold slack at the fast corner, both in the functional mode.
+
+==================  ============================  ============  ============  ==============
+Revision            Sign-off configuration        Setup slack,  Hold slack,   Verdict
+                                                  slow corner   fast corner
+==================  ============================  ============  ============  ==============
+release 1.1, 132    ``signoff/gsq_r11.toml``      +0.372 ns     +0.052 ns     SIGNOFF PASS
+release 1.1, 137.5  ``signoff/gsq_r11_eco.toml``  +0.075 ns     +0.052 ns     SIGNOFF PASS
+base, 132           ``signoff/gsq.toml``          +0.374 ns     +0.052 ns     SIGNOFF PASS
+base, 137.5         ``signoff/gsq_eco.toml``      +0.075 ns     +0.052 ns     see below
+==================  ============================  ============  ============  ==============
+
+The sign-off of the base at 137.5 MHz ended in SIGNOFF FAIL on one check,
+its planted faults. Two of them read the views of the base at 132 MHz from
+the folder that release 1.1 now uses, where no views existed yet, so their
+builds stopped before the fault was planted. Every other check of that run
+passed. With the faults reading ``gsq_132mhz_base``, the faults check was
+run again alone, and both faults were caught (SIGNOFF PARTIAL, since only
+that check ran). This revision therefore has no single sign-off run that
+passed in run 025.
+
+The rounds of run 025 are given below as their logs report them. The
+closing round added three hold delay cells (``sg13g2_dlygate4sd3_1``) to
+the routed base. The ECO round to 137.5 MHz then found nothing to repair,
+after it undid one resize that legalization would have moved, so the base
+at 137.5 MHz has the same cells and placement as the base at 132 MHz.
 
 .. code-block:: text
 
-   [INFO FLW-1006] ECO round: 12 instances touched of 1482, 18 nets rerouted, 0 route violations, 178 s.
+   [INFO FLW-1006] ECO round: 3 instances touched of 1510, 6 nets rerouted, 0 route violations, 155 s.
+   [INFO FLW-1006] ECO round: 0 instances touched of 1510, 3 nets rerouted, 0 route violations, 152 s.
 
-The two revisions therefore share the floorplan, the pins, the supply
-straps, the clock trees and every cell and wire except those 12 buffers and
-the nets rerouted to them. Sign-off of the ECO revision, which compares its
-database with the closed base, counted 12 cells added, none removed, resized
-or moved, and 19 nets rerouted. Its check of what a round must not change
-found no change to the ports, the logic, the clock trees, the placement, the
-pins or the outline.
+The change in metal only was the same on both bases. It used 15 spare
+cells, rerouted 43 nets and left no routing or antenna violation, as its
+log reports below for the 132 MHz revision. The log of the 137.5 MHz
+revision differs only in its run time, 196 s.
 
-The layout figures of sections 3.1, 3.2, 4 and 5 were printed by
-``scripts/integration_figures.py`` from the final database and GDS of each
-revision of run 023, with the flow's floorplan plan of the same run. The two
-printouts are identical except for the name of the database, so these
-figures apply to both revisions. The command for the base revision is given
-below. The ECO revision's takes the same files under ``eco137``.
+.. code-block:: text
+
+   [INFO FLW-1226] Metal ECO: 15 spares used, 43 nets rerouted, 0 route violations, 0 antenna violations, 174 s.
+
+Sign-off of the release 1.1 revision at 132 MHz, which compares it with
+the base at 132 MHz, counted no cell added, resized or moved, two cells
+removed and 44 nets rerouted. The two are the tie cells that held
+``hreadyout`` and ``hresp``, whose outputs the change left open, so the
+netlist lists them without connections while the layout keeps them.
+It found no change to the base layers, the ports, the pins, their order
+or the outline. The layout comparison of the
+two revisions, ``scripts/gds_xor.py --metal-only``, found 9 of 34 layers
+different, Metal1 to Metal5 and Via1 to Via4, all inside the box from
+(836.5, 2.8) to (931.8, 266.4) um beside the AHB-Lite pins, and printed
+the line below.
+
+.. code-block:: text
+
+   GDS XOR PASS only metal and via layers differ (9 layers)
+
+The same comparison of the two base revisions found Metal2, Via2 and
+Metal3 different, 75 shapes inside the box from (266.3, 514.4) to
+(277.1, 542.7) um, which are the three nets that the ECO round rerouted.
+The comparison of the release 1.1 revision at 137.5 MHz with its base
+found the same 9 layers different, in the same box, with the same shape
+count. In run 025 the four revisions therefore share every layer below
+Metal1.
+
+1.2 Changes from release 1.0
+----------------------------
+
+Release 1.0 had two revisions without spare cells, and this datasheet gave
+its figures from run 023. The changes that a chip sees are listed below. Section 10 lists
+what was not checked.
+
+* The base now carries 33 clusters of spare cells, 528 logic cells and 198
+  tie cells (*Loganberry-GSQ Specification*, section 13.8). They are placed,
+  fixed and supplied in every revision. The final database of each
+  revision of run 025 holds 37,760 standard cells, against 37,059 placed
+  in release 1.0. The outline, the keep-out, the pins, the supply straps
+  and the macro places are unchanged.
+* The ID register reads 0x47535102 in the release 1.1 revisions and
+  0x47535101 in the base revisions, as in release 1.0.
+* The release 1.1 revisions answer a transfer outside the register map with
+  the two-cycle ERROR response of AHB-Lite (*Loganberry-GSQ Interface*,
+  section 5.5). ``hreadyout`` and ``hresp`` were held at 1 and 0 by tie
+  cells in release 1.0 and are still in the base revisions. In release 1.1
+  each is driven by logic through a spare ``sg13g2_buf_2`` as its port
+  buffer, and both are timed outputs of ``hclk`` with the AHB-Lite budget of
+  section 7.
+* The ERROR response adds one flop on ``hclk``. It joins scan chain 7,
+  which holds 149 flops in the release 1.1 revisions and 148 in the base
+  revisions (section 9).
+* The worst setup slack of the AHB-Lite outputs at the slow corner fell
+  from +1.342 ns on ``hrdata[3]`` in the base revisions to +0.723 ns on
+  ``hrdata[1]`` in release 1.1 (section 7).
+* Timing, clock and power figures moved as given below, between the
+  revisions of run 023 and those of run 025 at the same frequency.
+
+The figures that moved are listed below. Each run 025 figure is that of
+the release 1.1 revision, with the base revision's in parentheses where
+it differs.
+
+=====================================  ============  ==============================
+Figure                                 Run 023       Run 025
+=====================================  ============  ==============================
+setup slack, 132 MHz, slow corner      +0.251 ns     +0.372 ns (+0.374 ns)
+setup slack, 137.5 MHz, slow corner    +0.008 ns     +0.075 ns
+hold slack, fast corner                +0.071 ns     +0.052 ns
+``clk_core`` mean insertion delay,     2.298 ns      2.308 ns
+slow corner
+``clk_core`` skew, slow corner         0.827 ns      0.859 ns
+``hclk`` registers                     148           149 (148)
+power on the workload, 132 MHz         56.3 mW       56.2 mW (56.3 mW)
+power on the workload, 137.5 MHz       58.6 mW       58.5 mW
+VSS drop, 132 MHz                      1.53 mV       1.36 mV
+VSS drop, 137.5 MHz                    1.59 mV       1.42 mV
+=====================================  ============  ==============================
+
+The sources of the figures are as follows. The layout figures of sections
+3.1, 3.2, 4 and 5 were printed by ``scripts/integration_figures.py`` from
+the final database and GDS of each of the four revisions of run 025, with
+the flow's floorplan plan of the same run. The four printouts are identical
+except for the name of the database, so these figures apply to every
+revision, and they are also those of run 023. The command for the release
+1.1 revision at 132 MHz is given below, with the paths given from the
+project's root. The other revisions take the same files under their own
+variant.
 
 .. code-block:: text
 
    openroad -python -exit -no_splash scripts/integration_figures.py \
-       build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb \
+       build/flow/results/ihp-sg13g2/gsq/r11_132/6_final.odb \
        --plan build/flow/plan/base/floorplan.json \
-       --gds build/flow/results/ihp-sg13g2/gsq/closed/6_final.gds
+       --gds build/flow/results/ihp-sg13g2/gsq/r11_132/6_final.gds
 
-The clock figures of section 6 come from ``make clock-report`` on the closed
-database of run 023 with its sign-off extraction. The budgets of section 7
-and the shift figures of section 9 are read from the constraints of commit
-77421ac. Section 10 lists what was not checked.
+The clock figures of section 6 come from ``make clock-report
+CLOCK_STAGE=6_final`` on the final database of each revision of run 025
+with its sign-off extraction. The budgets of section 7 and the shift
+figures of section 9 are read from the constraints, which release 1.1 left
+unchanged.
 
 2. Views
 ========
@@ -66,11 +187,11 @@ and the shift figures of section 9 are read from the constraints of commit
 ------------
 
 ``make views`` writes the hand-off views of one revision from its final
-database and its sign-off extraction. ``make views VARIANT=closed`` writes
-the base revision's into ``build/handoff/gsq_132mhz``, and ``make views
-VARIANT=eco137`` the ECO revision's into ``build/handoff/gsq_137p5mhz``.
-``make signoff`` runs both. The views, their corners and modes, and how each
-is made are listed below.
+database and its sign-off extraction, into the folder of section 1.1 under
+``build/handoff``. ``VARIANT`` names the revision's variant: ``r11_132``
+and ``r11_137`` for release 1.1, ``closed`` and ``eco137`` for the base
+revisions. ``make handoff`` runs all four. Every folder holds the same set
+of views, listed below with their corners and modes and how each is made.
 
 =================================  ================  ==========================================
 View                               Corners, modes    Made by
@@ -109,71 +230,55 @@ fast    fast_1p32V_m40C         fast_1p32V_m55C
 ======  ======================  ============================
 
 The files of each folder are listed below with their sizes in bytes, as the
-``README.txt`` of each folder of run 023 gives them.
+``README.txt`` of each folder of run 025 gives them. The columns are the
+folders of section 1.1.
 
-======================  ==========  ==========  ============================================
-File                    Base        ECO         Content
-======================  ==========  ==========  ============================================
-``gsq_top.gds``         40,175,946  40,182,000  layout, the final GDS of the revision's flow
-                                                variant
-``gsq_top.lef``             50,195      50,195  abstract with the pins, obstructions on
-                                                Metal1 to TopMetal1 and an OVERLAP outline,
-                                                all clear of the keep-out
-``gsq_top.v``            4,430,005   4,430,942  netlist, without fill cells
-``gsq_top_pg.v``         8,437,423   8,438,484  netlist with VDD and VSS on every cell and
-                                                macro, fill cells included, for the chip's
-                                                LVS
-``gsq_top_func.sdc``       135,950     135,950  functional constraints, written flat by
-                                                write_sdc at the slow corner
-``gsq_top_shift.sdc``      140,235     140,235  scan shift constraints, written flat by
-                                                write_sdc at the slow corner
-``gsq_top_slow.lib``       249,506     249,506  timing model, slow_1p08V_125C, func mode
-                                                without input drivers
-``gsq_top_typ.lib``        249,504     249,504  timing model, typ_1p20V_25C, func mode
-                                                without input drivers
-``gsq_top_fast.lib``       249,506     249,506  timing model, fast_1p32V_m40C, func mode
-                                                without input drivers
-``gsq_top_slow.spef``   34,580,646  34,587,201  sign-off extraction, slow corner
-``gsq_top_typ.spef``    34,580,643  34,587,198  sign-off extraction, typical corner
-``gsq_top_fast.spef``   34,580,646  34,587,201  sign-off extraction, fast corner
-======================  ==========  ==========  ============================================
+=====================  ==========  ============  ===============  =================  ==================
+File                   gsq_132mhz  gsq_137p5mhz  gsq_132mhz_base  gsq_137p5mhz_base  Content
+=====================  ==========  ============  ===============  =================  ==================
+``gsq_top.gds``        40,594,216    40,594,108       40,575,658         40,575,550  layout
+``gsq_top.lef``            50,195        50,195           50,195             50,195  abstract
+``gsq_top.v``           4,501,886     4,501,886        4,501,118          4,501,118  netlist
+``gsq_top_pg.v``        8,481,490     8,481,490        8,480,734          8,480,734  netlist for LVS
+``gsq_top_func.sdc``    3,721,142     3,721,142        3,721,142          3,721,142  func constraints
+``gsq_top_shift.sdc``     138,721       138,721          138,721            138,721  shift constraints
+``gsq_top_slow.lib``      251,382       251,382          249,506            249,506  slow model
+``gsq_top_typ.lib``       251,380       251,380          249,504            249,504  typical model
+``gsq_top_fast.lib``      251,382       251,382          249,506            249,506  fast model
+``gsq_top_slow.spef``  34,933,857    34,934,478       34,914,721         34,915,342  slow extraction
+``gsq_top_typ.spef``   34,933,854    34,934,475       34,914,718         34,915,339  typical extraction
+``gsq_top_fast.spef``  34,933,857    34,934,478       34,914,721         34,915,342  fast extraction
+=====================  ==========  ============  ===============  =================  ==================
 
 The reports and checks in the ``reports`` subfolder are listed below in the
 same way.
 
-============================  =======  =======  ==========================================
-File                          Base     ECO      Content
-============================  =======  =======  ==========================================
-``func_slow_setup.rpt``       450,579  502,222  setup paths, func mode, slow corner
-``func_slow_hold.rpt``        250,353  250,353  hold paths, func mode, slow corner
-``func_typ_setup.rpt``        354,764  361,606  setup paths, func mode, typ corner
-``func_typ_hold.rpt``         249,295  249,295  hold paths, func mode, typ corner
-``func_fast_setup.rpt``       347,434  349,249  setup paths, func mode, fast corner
-``func_fast_hold.rpt``        253,868  253,868  hold paths, func mode, fast corner
-``shift_slow_setup.rpt``      383,651  387,176  setup paths, shift mode, slow corner
-``shift_slow_hold.rpt``       250,616  250,616  hold paths, shift mode, slow corner
-``shift_typ_setup.rpt``       386,084  388,448  setup paths, shift mode, typ corner
-``shift_typ_hold.rpt``        249,215  249,215  hold paths, shift mode, typ corner
-``shift_fast_setup.rpt``      386,776  392,427  setup paths, shift mode, fast corner
-``shift_fast_hold.rpt``       253,788  253,788  hold paths, shift mode, fast corner
-``timing_summary.rpt``            608      610  worst slack, total negative slack and
-                                                failing endpoints of each mode and corner
-``keepout_database.rpt``          540      540  shapes of the database in the keep-out
-``lef_keepout.rpt``             1,009    1,013  abstract checked against the keep-out box
-``sdc_func_check.rpt``          1,016    1,022  func SDC read back with only Liberty and
-                                                the netlist
-``sdc_shift_check.rpt``           587      593  shift SDC read back with only Liberty and
-                                                the netlist
-``supply_netlist.rpt``            499      503  supply connections of the LVS netlist
-``liberty_slow.rpt``           55,312   55,312  slow timing model against the block's own
-                                                port timing
-``liberty_typ.rpt``            55,310   55,310  typical timing model against the block's
-                                                own port timing
-``liberty_fast.rpt``           55,312   55,312  fast timing model against the block's own
-                                                port timing
-``gsq_top_bloated.lef``        49,834   49,834  abstract as write_abstract_lef bloats it,
-                                                before the keep-out is carved out
-============================  =======  =======  ==========================================
+========================  ==========  ============  ===============  =================  ========================
+File                      gsq_132mhz  gsq_137p5mhz  gsq_132mhz_base  gsq_137p5mhz_base  Content
+========================  ==========  ============  ===============  =================  ========================
+``func_slow_setup.rpt``      451,713       535,600          431,129            537,111  func slow setup
+``func_slow_hold.rpt``       250,130       250,130          249,852            249,852  func slow hold
+``func_typ_setup.rpt``       347,860       349,664          347,542            349,346  func typ setup
+``func_typ_hold.rpt``        248,666       248,666          248,810            248,810  func typ hold
+``func_fast_setup.rpt``      346,698       346,698          346,379            346,379  func fast setup
+``func_fast_hold.rpt``       252,816       252,816          253,337            253,337  func fast hold
+``shift_slow_setup.rpt``     381,187       381,187          380,225            380,225  shift slow setup
+``shift_slow_hold.rpt``      250,050       250,050          249,772            249,772  shift slow hold
+``shift_typ_setup.rpt``      383,138       383,138          382,820            382,820  shift typ setup
+``shift_typ_hold.rpt``       248,586       248,586          248,730            248,730  shift typ hold
+``shift_fast_setup.rpt``     385,138       385,138          384,819            384,819  shift fast setup
+``shift_fast_hold.rpt``      252,736       252,736          253,257            253,257  shift fast hold
+``timing_summary.rpt``           608           610              613                615  worst slacks
+``keepout_database.rpt``         540           540              540                540  database in the keep-out
+``lef_keepout.rpt``            1,012         1,016            1,022              1,026  abstract check
+``sdc_func_check.rpt``         1,026         1,032            1,041              1,047  func SDC check
+``sdc_shift_check.rpt``        1,126         1,132            1,141              1,147  shift SDC check
+``supply_netlist.rpt``           501           505              511                515  LVS netlist check
+``liberty_slow.rpt``          55,676        55,676           55,312             55,312  slow model check
+``liberty_typ.rpt``           55,674        55,674           55,310             55,310  typical model check
+``liberty_fast.rpt``          55,676        55,676           55,312             55,312  fast model check
+``gsq_top_bloated.lef``       49,834        49,834           49,834             49,834  abstract before the cut
+========================  ==========  ============  ===============  =================  ========================
 
 The Liberty models are written by ``write_timing_model``, which abstracts the
 block's own timing graph at one corner. They are not characterized against
@@ -192,10 +297,11 @@ on every cell and macro. The timing model of each corner is compared with
 the block's own timing of the same ports on the database, the corner's
 extraction and the functional SDC, with a tolerance of 1 ps for setup, hold
 and insertion and 20 ps for the latest clock-to-output. The last lines of
-these checks for the base revision in run 023 are given below, with the
-paths given from the clone's root. The timing models' lines are those of the
-slow, typical and fast corners in turn. The reports of the ECO revision
-end in the same lines for its own folder.
+these checks for the release 1.1 revision at 132 MHz in run 025 are given
+below, with the paths given from the project's root. The timing models' lines
+are those of the slow, typical and fast corners in turn. The reports of the
+other three revisions end in the same lines for their own folders, with
+831 model figures in a base revision.
 
 .. code-block:: text
 
@@ -203,9 +309,18 @@ end in the same lines for its own folder.
    PASS  sdc_check                build/handoff/gsq_132mhz/gsq_top_func.sdc reads alone
    PASS  sdc_check                build/handoff/gsq_132mhz/gsq_top_shift.sdc reads alone
    PASS  supply_netlist           build/handoff/gsq_132mhz/gsq_top_pg.v connects every cell and macro to VDD and VSS
-   PASS  831 model figures within their tolerance of the block's own
-   PASS  831 model figures within their tolerance of the block's own
-   PASS  831 model figures within their tolerance of the block's own
+   PASS  835 model figures within their tolerance of the block's own
+   PASS  835 model figures within their tolerance of the block's own
+   PASS  835 model figures within their tolerance of the block's own
+
+A model of release 1.1 has 835 figures, against 831 in a base revision,
+because ``hreadyout`` and ``hresp`` have a latest and an earliest
+clock-to-output there. In the base revisions they are driven by tie cells
+and have no arc. The read back of each written SDC reports the held spare
+flops as unclocked register pins, 66 in a base revision and 65 in release
+1.1, and reports ``rst_n``, ``scan_in`` and ``scan_out`` without an input
+or output delay in the functional mode, since section 7 bounds them
+instead.
 
 2.2 Limits of the views
 -----------------------
@@ -214,19 +329,31 @@ A timing model does not carry the figures below, and the chip's own
 constraints must supply them.
 
 * The on-chip variation derates of the constraints, 5% early and late on
-  cells and wires. The comparison's derated view puts them at up to 265 ps
-  in the base revision and 268 ps in the ECO revision at the slow corner of
-  run 023, on the setup figure of ``rast_ready``.
+  cells and wires. The comparison's derated view puts them at up to
+  258.6 ps in the release 1.1 revisions and 258.5 ps in the base revisions
+  at the slow corner of run 025, on the setup figure of ``rast_ready``.
 * The clock uncertainty of section 7, which no setup or hold figure of a
   model includes.
 * The earliest clock-to-output. A model has one clock-to-output table, from
-  the latest path, and a chip timer reads it for the earliest as well. On
-  the AHB read data the earliest path of run 023 is 1.5 to 2.3 ns shorter
-  than the latest at the slow corner and 0.6 to 0.9 ns shorter at the fast
-  corner. The chip must therefore time hold at those outputs with the
-  netlist and the SPEF, or allow that much. On the DMA, rasterizer and
-  interrupt outputs the model's figure is within 12.4 ps of the block's
-  earliest clock-to-output at every corner of run 023.
+  the latest path, and a chip timer reads it for the earliest as well. The
+  earliest path of the release 1.1 revisions in run 025 is shorter than
+  the latest by the amounts below, in ns, the same in both revisions. The chip must
+  therefore time hold at these outputs with the netlist and the SPEF, or
+  allow that much.
+
+  ===============  ============  ============  ============
+  Outputs          slow          typ           fast
+  ===============  ============  ============  ============
+  ``hrdata``       1.49 to 2.35  0.90 to 1.42  0.57 to 0.89
+  ``hresp``        1.29          0.77          0.48
+  ``hreadyout``    0.94          0.56          0.34
+  ===============  ============  ============  ============
+
+  In the base revisions the ``hrdata`` figures are 1.42 to 2.27 ns at the
+  slow corner and 0.54 to 0.87 ns at the fast corner. On
+  the DMA, rasterizer and interrupt outputs the model's figure is within
+  15.1 ps of the block's earliest clock-to-output at every corner and in
+  every revision of run 025.
 * Any dependence on the input slew. Setup and hold are single values, taken
   with an ideal input.
 * The exceptions inside the block. The bounds on ``rst_n``, ``test_mode``,
@@ -317,17 +444,23 @@ The block's static IR drop is measured from its own TopMetal1 straps, which
 are the sources of the analysis (*Loganberry-GSQ Specification*, section
 14.3). The chip's grid adds its own drop above the straps, so the chip's
 budget for the supply at the block must hold the sum of both. The figures
-of run 023's sign-off at 1.20 V with the activity of the sustained workload
+of run 025's sign-off at 1.20 V with the activity of the sustained workload
 are given below. The drop of each rail is that of its own check in the
-report. The worst drop of the report's summary, 0.13% in both revisions, is
-that of VSS.
+report. The worst drop of every revision is that of VSS.
 
-========  ===========  ===================  ===================
-Revision  Power        VDD drop             VSS drop
-========  ===========  ===================  ===================
-base      56.3 mW      1.20 mV (0.10%)      1.53 mV (0.13%)
-ECO       58.6 mW      1.25 mV (0.10%)      1.59 mV (0.13%)
-========  ===========  ===================  ===================
+==================  ===========  ===================  ===================
+Revision            Power        VDD drop             VSS drop
+==================  ===========  ===================  ===================
+release 1.1, 132    56.2 mW      1.07 mV (0.09%)      1.36 mV (0.11%)
+release 1.1, 137.5  58.5 mW      1.11 mV (0.09%)      1.42 mV (0.12%)
+base, 132           56.3 mW      1.07 mV (0.09%)      1.36 mV (0.11%)
+base, 137.5         58.5 mW      1.11 mV (0.09%)      1.42 mV (0.12%)
+==================  ===========  ===================  ===================
+
+In run 023 the revisions without spare cells drew 56.3 mW at 132 MHz and
+58.6 mW at 137.5 MHz, with a VSS drop of 1.53 mV and 1.59 mV. The spare
+cells that a revision does not use have their inputs tied, so they draw
+leakage only.
 
 The specification's limit for the block's own share is 3% per rail.
 
@@ -347,8 +480,9 @@ Specification*, section 13.3).
 
 ``make signoff`` checks this with ``scripts/check_outline.py``, which fails
 on any drawn shape outside the outline or inside the keep-out, the kit's
-boundary layer aside. On the final GDS of both revisions of run 023 it
-printed the line below.
+boundary layer aside. On the final GDS of each revision of run 025 it
+printed the line below. For the base at 132 MHz this was the clean run of
+the planted-fault check in its sign-off.
 
 .. code-block:: text
 
@@ -383,7 +517,7 @@ The boundary layer prBoundary covers the whole outline, the box included,
 and is not counted above. The placement blockage starts one site, 0.48 um,
 west of the box, so that the wells of the cells beside it stay out of the
 box. The abstract's check of section 2.1 and the
-outline check of section 4.1 passed on the keep-out in run 023.
+outline check of section 4.1 passed on the keep-out in run 025.
 
 The chip may place its process monitor and thermal diode in the box and
 route there on every layer from Metal1 to TopMetal2. The block brings no
@@ -452,29 +586,40 @@ south groups     the S1 gap, about 210       794.48 to       795.36 to
 The block's clock trees start at the ``clk_core`` and ``hclk`` pins. Their
 arrivals at the register clock pins, with the SRAM macros left out, are
 listed below in ns. They are late rising arrivals with the constraints' late
-derate of 5%, measured from the pin with no source latency, on the closed
-database of run 023 and its sign-off extraction at each corner.
+derate of 5%, measured from the pin with no source latency, on the final
+database of the release 1.1 revision at 132 MHz of run 025 and its sign-off
+extraction at each corner.
 
 ======  ============  =========  =====  =====  =====  =====  =========
 Corner  Clock         Registers  Min    Mean   Max    Skew   Max slew
 ======  ============  =========  =====  =====  =====  =====  =========
-slow    ``clk_core``  3,585      1.946  2.298  2.773  0.827  0.240
-slow    ``hclk``      148        0.537  0.576  0.641  0.104  0.068
-typ     ``clk_core``  3,585      1.198  1.420  1.734  0.536  0.134
-typ     ``hclk``      148        0.332  0.355  0.396  0.065  0.043
-fast    ``clk_core``  3,585      0.778  0.930  1.143  0.365  0.068
-fast    ``hclk``      148        0.217  0.230  0.255  0.038  0.028
+slow    ``clk_core``  3,585      1.931  2.308  2.790  0.859  0.241
+slow    ``hclk``      149        0.568  0.596  0.642  0.074  0.065
+typ     ``clk_core``  3,585      1.191  1.426  1.755  0.563  0.134
+typ     ``hclk``      149        0.351  0.368  0.397  0.046  0.041
+fast    ``clk_core``  3,585      0.776  0.935  1.172  0.396  0.071
+fast    ``hclk``      149        0.229  0.239  0.257  0.028  0.027
 ======  ============  =========  =====  =====  =====  =====  =========
 
-One register clock pin of ``clk_core`` has a slew over 150 ps at the slow
-corner, 0.240 ns at the register ``u_xform.clip_data[27]``. No pin does at
-the typical and fast corners, where the same pin has the largest slew.
+The same report on the other three revisions gave the same ``clk_core``
+figures at every corner, and on the release 1.1 revision at 137.5 MHz the
+same ``hclk`` figures too. On the base revisions ``hclk`` has 148
+registers, because the flop of the ERROR response is still a held spare
+there, and its figures differ from those above by 0.001 ns at most, as do
+the SRAM leads of section 6.2.
 
-The 23 clock gates of ``clk_core`` see their clock at 0.765 to 2.041 ns at
-the slow corner, 0.472 to 1.260 ns at the typical corner and 0.304 to
-0.835 ns at the fast corner. Sign-off recorded its own measures of
-``clk_core`` in run 023 at the slow corner, a latency of 2.188 ns and a skew
-of 0.788 ns, the same for both revisions.
+Ten register clock pins of ``clk_core`` have a slew over 150 ps at the slow
+corner, the largest 0.241 ns at the register ``u_xform.clip_data[27]``. No
+pin does at the typical and fast corners. In run 023 one pin was over
+150 ps at the slow corner. The spare flops are not counted above, since
+their clock pins are tied low until a change uses them.
+
+The 23 clock gates of ``clk_core`` see their clock at 0.776 to 2.070 ns at
+the slow corner, 0.478 to 1.274 ns at the typical corner and 0.308 to
+0.841 ns at the fast corner. Sign-off recorded its own measures of
+``clk_core`` in run 025 at the slow corner, a latency of 2.198 ns and a skew
+of 0.818 ns, for the release 1.1 revision at 132 MHz and the base revision
+at 137.5 MHz alike.
 
 The port budgets of section 7 count from the register whose clock arrival
 is nearest the mean. The chip's registers that drive or take these ports
@@ -488,19 +633,19 @@ the port budgets.
 The eight SRAM clock pins are driven ahead of the registers, so that the
 SRAM read path gets time and the SRAM input hold time is cleared. Their lead
 over the ``clk_core`` register mean of section 6.1 is listed below in ns,
-from the same reports of run 023.
+from the same reports of run 025.
 
 ==============================  ======  ======  ======
 SRAM                            slow    typ     fast
 ==============================  ======  ======  ======
-``u_dma_in.u_cmdbuf0``          0.597   0.362   0.231
-``u_dma_in.u_cmdbuf1``          0.589   0.353   0.222
-``u_outq.u_ptq0``               0.668   0.406   0.259
-``u_outq.u_ptq1``               0.680   0.408   0.256
-``u_state.u_mvstack``           0.787   0.492   0.322
-``u_varray.u_vcol``             0.834   0.517   0.337
-``u_varray.u_vpos0``            0.787   0.492   0.327
-``u_varray.u_vpos1``            0.816   0.505   0.329
+``u_dma_in.u_cmdbuf0``          0.610   0.376   0.244
+``u_dma_in.u_cmdbuf1``          0.616   0.374   0.236
+``u_outq.u_ptq0``               0.642   0.395   0.255
+``u_outq.u_ptq1``               0.732   0.449   0.290
+``u_state.u_mvstack``           0.810   0.506   0.330
+``u_varray.u_vcol``             0.852   0.528   0.343
+``u_varray.u_vpos0``            0.784   0.492   0.328
+``u_varray.u_vpos1``            0.833   0.516   0.336
 ==============================  ======  ======  ======
 
 The lead is inside the block and needs nothing from the chip. It is given
@@ -519,8 +664,8 @@ slightly later than that reference. Minimum delays are 0. Every input is
 driven by an ``sg13g2_buf_4``, and every output drives a load of 20 fF.
 
 ===============  ============  ===========  ========  ========  ===================================
-Interface        Clock         Maximum      Base      ECO       Ports
-                               delay
+Interface        Clock         Maximum      132 MHz   137.5     Ports
+                               delay                    MHz
 ===============  ============  ===========  ========  ========  ===================================
 DMA stream       ``clk_core``  45% of the   3.409 ns  3.273 ns  ``dma_valid``, ``dma_data``,
                                period                           ``dma_last`` in, ``dma_ready`` out
@@ -531,10 +676,30 @@ AHB-Lite, irq    ``hclk``      5 ns         5 ns      5 ns      every AHB-Lite i
                                                                 ``irq``
 ===============  ============  ===========  ========  ========  ===================================
 
-The clocks carry a setup uncertainty of 0.228 ns on ``clk_core`` in both
-revisions and 0.30 ns on ``hclk``, a hold uncertainty of 0.05 ns, and an
-on-chip variation derate of 5% on cells and wires. The other ports are not
-budgeted against a clock edge in the functional mode, as listed below.
+The clocks carry a setup uncertainty of 0.228 ns on ``clk_core`` in every
+revision and 0.30 ns on ``hclk``, a hold uncertainty of 0.05 ns, and an
+on-chip variation derate of 5% on cells and wires. The budgets are the same
+in both releases.
+
+In release 1.1 ``hreadyout`` and ``hresp`` are timed against the AHB-Lite
+budget like the other outputs, since logic now drives them. The gate of ID
+bit 1 is a spare multiplexer 214.5 um from the read-data logic that it
+joins (*Loganberry-GSQ Specification*, section 16.3), and it lengthens the
+path to ``hrdata[1]``. The worst setup slack of the AHB-Lite outputs at the
+slow corner in run 025 is given below. The ``hclk`` paths do not depend on
+the ``clk_core`` period, and both release 1.1 revisions gave the figures
+below.
+
+=============  ================================  ================================
+Output         Base revisions                    Release 1.1
+=============  ================================  ================================
+``hrdata``     +1.342 ns, ``hrdata[3]``          +0.723 ns, ``hrdata[1]``
+``hresp``      tie cell, no timed path           +2.398 ns
+``hreadyout``  tie cell, no timed path           +2.997 ns
+=============  ================================  ================================
+
+The other ports are not budgeted against a clock edge in the functional
+mode, as listed below.
 
 ===========================  ========================================================
 Ports                        Functional constraint at sign-off
@@ -558,28 +723,43 @@ and section 10 (Integration). The chip must follow the rules of section 10.2
 of that document. In timing terms, ``rst_n`` may be released at any time,
 because the block synchronizes its release, and ``hresetn`` is timed as an
 AHB-Lite input against ``hclk`` with the budget of section 7, including
-recovery and removal.
+recovery and removal. In release 1.1 a fall of ``hresetn`` during an ERROR
+response raises ``hreadyout`` and lowers ``hresp`` at once, through the
+asynchronous resets of the slave's flops, without waiting for an edge
+(*Loganberry-GSQ Interface*, section 5.5).
 
 9. Scan
 =======
 
 The block has full scan with eight chains, stitched by location in the base
-flow and kept unchanged by the closing and ECO rounds. The chains are listed
-below from the flow's chain report of run 023. The scan shift simulation
-passed through all eight chains on both revisions in run 023.
+flow and kept unchanged by the closing and ECO rounds. The change in metal
+only adds the flop of the ERROR response to chain 7 by rewiring, between
+``u_ahb.host_list_cycles[23]`` and ``u_ahb.host_list_cycles[29]``, with its
+scan enable on the chain's enable net. The chains are listed below from the
+flow's chain reports of run 025, for the base flow and for each release 1.1
+revision.
 
-=====  ==============  ===============  ============  =====
-Chain  Input           Output           Clock         Flops
-=====  ==============  ===============  ============  =====
-0      ``scan_in[0]``  ``scan_out[0]``  ``clk_core``  512
-1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  512
-2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  512
-3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  512
-4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  512
-5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  512
-6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  513
-7      ``scan_in[7]``  ``scan_out[7]``  ``hclk``      148
-=====  ==============  ===============  ============  =====
+=====  ==============  ===============  ============  ===========  ===========
+Chain  Input           Output           Clock         Flops,       Flops,
+                                                      release 1.1  base
+=====  ==============  ===============  ============  ===========  ===========
+0      ``scan_in[0]``  ``scan_out[0]``  ``clk_core``  512          512
+1      ``scan_in[1]``  ``scan_out[1]``  ``clk_core``  512          512
+2      ``scan_in[2]``  ``scan_out[2]``  ``clk_core``  512          512
+3      ``scan_in[3]``  ``scan_out[3]``  ``clk_core``  512          512
+4      ``scan_in[4]``  ``scan_out[4]``  ``clk_core``  512          512
+5      ``scan_in[5]``  ``scan_out[5]``  ``clk_core``  512          512
+6      ``scan_in[6]``  ``scan_out[6]``  ``clk_core``  513          513
+7      ``scan_in[7]``  ``scan_out[7]``  ``hclk``      149          148
+=====  ==============  ===============  ============  ===========  ===========
+
+The spare flops, 66 in the base revisions and 65 in release 1.1, are scan
+flops on no chain. Their clock, data, scan and reset pins are tied low, so
+they hold 0 and take no part in shift or capture. The scan shift
+simulation passed through all eight chains with the lengths above on the
+release 1.1 revisions and on the base at 137.5 MHz in run 025. On the base
+at 132 MHz it ran clean in the planted-fault check of its sign-off, which
+caught the swapped chain.
 
 No chain mixes clocks, so no chain holds a lockup latch. The SRAMs are not in
 the chains, and their BIST ports are tied inactive inside the block.
@@ -612,14 +792,13 @@ limits of the views in section 2.2.
 * TopMetal1 density. The straps cover 5.6% of the outline, and the kit's
   rule TM1.c asks for at least 25% over the whole chip. The block's sign-off
   DRC passed, and no figure for the chip's density is known here.
+* Density of any layer inside the block. Sign-off's DRC of each revision of
+  run 025 notes that it did not check density.
 * Timing of the block in a chip, with the chip's clock tree and wires at the
   ports.
 * The constraints cover the func and shift modes only, so no capture mode
   is timed. This project produces no test patterns and no fault coverage.
-* The clock figures of section 6 were taken on the closed database with the
-  base revision's sign-off extraction. ``make clock-report`` was not run on
-  the ECO revision's database and extraction, which differ by the 12 buffers
-  and 18 nets of its ECO round. That round held the 974 clock nets and the
-  cells that drive them, as its log reports, so the buffers are off the
-  clock trees. Only sign-off's own latency and skew of section 6.1 were read
-  for the ECO revision.
+* The written functional SDC of run 025 is about 3.7 MB, against 136 kB in
+  run 023, because the bounds on ``rst_n`` and ``scan_in`` and their hold
+  false paths now end at the register data pins, which ``write_sdc`` lists
+  one by one. The chip's tools were not tried on it.

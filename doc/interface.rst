@@ -653,7 +653,10 @@ Signal           Dir    Width  Function
 The block has full scan with eight chains. Chains 0 to 6 hold the
 ``clk_core`` flops, balanced by length, and chain 7 holds the ``hclk``
 flops, so no chain mixes clocks. The chains are inserted and stitched by
-location in the flow, and their lengths are known only after insertion. The
+location in the flow, and their lengths are known only after insertion. In
+the release 1.1 revisions the ERROR response's flop joins chain 7 by
+rewiring between two of its flops. The spare flip-flops of the base are
+scan flops on no chain, held in reset with their clock pins tied low. The
 SRAMs are not in the chains, and their BIST ports are tied inactive. The RTL
 ties ``scan_out`` low, so the chains are verified on the netlist.
 
