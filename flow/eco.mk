@@ -11,7 +11,10 @@ ROUNDS        := $(FLOW_BUILD)/results/ihp-sg13g2/gsq
 ROUTED_SPEF   := $(PROJECT_ROOT)/build/signoff/gsq-routed/parasitics
 CLOSED_SPEF   := $(SIGNOFF_OUT)/parasitics
 
-ROUND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's final steps of a round run one at a time, since its do- steps
+# name no order between them: under make signoff's two chains the GDS step
+# ran before the report step had written the DEF.
+ROUND_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
              WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
