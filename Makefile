@@ -344,7 +344,11 @@ signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) signoff-base
-	$(MAKE) synth-r11 > build/signoff/synth_r11.log 2>&1 || echo FAIL > $(SIGNOFF_STATUS)/synth_r11
+	if $(MAKE) synth-r11 > build/signoff/synth_r11.log 2>&1; then \
+	    echo PASS > $(SIGNOFF_STATUS)/synth_r11; \
+	else \
+	    echo FAIL > $(SIGNOFF_STATUS)/synth_r11; \
+	fi
 	$(MAKE) -j2 signoff-132 signoff-137
 	@echo "make signoff: parts"
 	@for part in base synth_r11 r11_132 eco137 r11_137; do \
