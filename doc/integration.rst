@@ -59,8 +59,9 @@ the folder that release 1.1 now uses, where no views existed yet, so their
 builds stopped before the fault was planted. Every other check of that run
 passed. With the faults reading ``gsq_132mhz_base``, the faults check was
 run again alone, and both faults were caught (SIGNOFF PARTIAL, since only
-that check ran). This revision therefore has no single sign-off run that
-passed in run 025.
+that check ran). In run 026, the release run of release 1.1, all four
+configurations gave SIGNOFF PASS under the release bars, this one with 32
+checks, and every recorded figure equalled run 025's.
 
 The rounds of run 025 are given below as their logs report them. The
 closing round added three hold delay cells (``sg13g2_dlygate4sd3_1``) to
