@@ -221,6 +221,69 @@ routed-report:
 	cat $(REPORTS)/6_routed_timing.rpt
 
 # ==============================================================================
+# Clock check
+# ==============================================================================
+
+# Slew at every pin of the clock trees in each mode and at each corner, and
+# the clk_core register spread in the functional mode at the slow corner, on
+# a final database with the sign-off extraction of each corner (CORNER_*.spef
+# in CLOCK_CHECK_SPEF_DIR). A session that cannot run leaves an error line in
+# its result, so the report fails it and the others still run.
+CLOCK_CHECK_DATABASE  ?= $(RESULTS)/6_final.odb
+CLOCK_CHECK_SPEF_DIR  ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_CHECK_FUNC_SDC  ?= flow/constraints/gsq_func.sdc
+CLOCK_CHECK_SHIFT_SDC ?= flow/constraints/gsq_shift.sdc
+CLOCK_CHECK_THREADS   ?= 4
+CLOCK_CHECK_OUT       ?= build/clock-check/$(VARIANT)
+
+CLOCK_SLEW_LIMIT     := 0.150
+CLOCK_SPREAD_LIMIT   := 0.40
+CLOCK_SPREAD_SESSION := func_slow
+
+clock_check_sdc_func          := $(CLOCK_CHECK_FUNC_SDC)
+clock_check_sdc_shift         := $(CLOCK_CHECK_SHIFT_SDC)
+clock_check_cell_lib_slow     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+clock_check_cell_lib_typ      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+clock_check_cell_lib_fast     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+clock_check_macro_corner_slow := slow_1p08V_125C
+clock_check_macro_corner_typ  := typ_1p20V_25C
+clock_check_macro_corner_fast := fast_1p32V_m55C
+clock_check_macro_lib_dir     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# One session: $(1) mode, $(2) corner
+define clock_check_session
+	result=$(CLOCK_CHECK_OUT)/$(1)_$(2).txt; \
+	rm -f $$result; \
+	spef=$$(ls $(CLOCK_CHECK_SPEF_DIR)/$(2)_*.spef 2> /dev/null | head -1); \
+	if [ ! -f "$(CLOCK_CHECK_DATABASE)" ]; then \
+	    echo "error no database $(CLOCK_CHECK_DATABASE)" > $$result; \
+	elif [ -z "$$spef" ]; then \
+	    echo "error no $(2) SPEF in $(CLOCK_CHECK_SPEF_DIR)" > $$result; \
+	elif [ ! "$$spef" -nt "$(CLOCK_CHECK_DATABASE)" ]; then \
+	    echo "error $$spef is older than $(CLOCK_CHECK_DATABASE)" > $$result; \
+	else \
+	    GSQ_MODE=$(1) GSQ_CORNER=$(2) GSQ_SDC=$(clock_check_sdc_$(1)) \
+	        GSQ_CELL_LIB=$(clock_check_cell_lib_$(2)) GSQ_MACRO_LIB_DIR=$(clock_check_macro_lib_dir) \
+	        GSQ_MACRO_CORNER=$(clock_check_macro_corner_$(2)) GSQ_DATABASE=$(CLOCK_CHECK_DATABASE) \
+	        GSQ_SPEF=$$spef GSQ_CLOCK_CHECK_OUT=$$result \
+	        GSQ_CLOCK_SPREAD=$(if $(filter $(CLOCK_SPREAD_SESSION),$(1)_$(2)),1,0) \
+	        openroad -no_splash -threads $(CLOCK_CHECK_THREADS) -exit scripts/check_clocks.tcl \
+	        > $(CLOCK_CHECK_OUT)/$(1)_$(2).log 2>&1 || \
+	        echo "error openroad exited $$? in $(1) at $(2), see $(CLOCK_CHECK_OUT)/$(1)_$(2).log" >> $$result; \
+	fi
+
+endef
+
+.PHONY: clock-check
+clock-check:
+	mkdir -p $(CLOCK_CHECK_OUT)
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call clock_check_session,$(mode),$(corner))))
+	python3 scripts/clock_check_report.py $(CLOCK_CHECK_OUT) --revision $(VARIANT) \
+	    --slew-limit $(CLOCK_SLEW_LIMIT) --spread-limit $(CLOCK_SPREAD_LIMIT) --spread $(CLOCK_SPREAD_SESSION) \
+	    > $(CLOCK_CHECK_OUT)/clock_check.rpt; \
+	    status=$$?; cat $(CLOCK_CHECK_OUT)/clock_check.rpt; exit $$status
+
+# ==============================================================================
 # Timing exceptions
 # ==============================================================================
 
@@ -293,9 +356,10 @@ include flow/eco.mk
 # and the closing round of the base come first, then the base's sign-off and
 # the project's own checks on its database. Two chains follow side by side:
 # release 1.1's metal change on the 132 MHz base, and the ECO round to
-# 137.5 MHz with its own metal change. Each revision's hand-off views and its
-# layout's outline check follow its sign-off, whose extraction the views
-# use, and each layout is compared by XOR with the one it started from.
+# 137.5 MHz with its own metal change. Each revision's clock check, hand-off
+# views and its layout's outline check follow its sign-off, whose extraction
+# the clock check and the views use, and each layout is compared by XOR with
+# the one it started from.
 # Every check runs whatever the others give, a missing check fails, and only
 # SIGNOFF PASS passes (OPEN lists what is pending). SIGNOFF_ARGS=--record
 # makes it the run of record, and SIGNOFF_ARGS=--release, in a run of its
@@ -317,6 +381,7 @@ outline_check = $(PYTHON_EXE) scripts/check_outline.py $(ROUNDS)/$(1)/6_final.gd
 define revision_signoff
 	signoff run signoff/$(1).toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(1).log; \
 	tail -1 build/signoff/$(1).log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) clock-check VARIANT=$(2) CLOCK_CHECK_SPEF_DIR=build/signoff/$(1)/parasitics || status=1; \
 	$(call floorplan_check,$(2)) || status=1; \
 	$(call outline_check,$(2)) || status=1; \
 	SCAN_OUT=build/scan-$(2) SCAN_REPORT=$(3) scripts/run_scan_shift.sh $(ROUNDS)/$(2)/6_final.odb || status=1; \

@@ -1385,6 +1385,48 @@ registers' mean arrival at the slow corner. The lead goes to the SRAM read
 path, the tightest path of most macros, and clears the SRAM input hold time
 of 0.80 ns at the slow corner, which no register's clock-to-output covers.
 
+15.8 Clock slew and spread
+--------------------------
+
+Every clock of both modes carries a clock path slew limit of 150 ps in the
+constraints. The limit applies at every pin of the clock trees, in both
+modes and at the slow, typical and fast corners. These pins are the clock
+ports, the inputs and outputs of every buffer, inverter, clock gate and mux
+on a clock net, and every register and SRAM clock pin. The enable of a
+clock gate and the select of a mux carry data, so the limit does not apply
+to them. The trees must meet the limit at the slow corner, where slews are
+largest.
+
+The arrivals of the ``clk_core`` registers must lie within 0.40 ns of each
+other at the slow corner, in the functional mode, with the sign-off
+extraction. They are late rising arrivals with the derate of 5%. The limit
+is 5.3% of the base period and 5.5% of the ECO period. The spare flip-flops
+are left out, because their clock pins are tied low and they are not on the
+tree (section 13.8). A spare that a change has put on the ``clk_core`` tree
+counts as a register.
+
+Registers that are clocked apart from the others on purpose are left out of
+the spread. They are listed below with the reason, the offset and the flow
+step that sets it.
+
+=====================  ==========================  =================  ========================
+Registers              Reason                      Offset             Set by
+=====================  ==========================  =================  ========================
+eight SRAM clock pins  time for the SRAM read      0.70 ns ahead of   clock tree synthesis,
+                       path, and the SRAM input    the register mean  after the tree is built,
+                       hold time of 0.80 ns at     at the slow        from the setting
+                       the slow corner, which no   corner             ``GSQ_SRAM_CLOCK_LEAD``
+                       register's clock-to-output                     (section 15.7)
+                       covers
+=====================  ==========================  =================  ========================
+
+``make clock-check`` measures both limits on a final database, reading the
+sign-off extraction of each corner, in one session for each mode and
+corner. It fails on a pin over its clock's limit, a clock without a limit,
+a spread over 0.40 ns, a missing extraction or corner, a session in which
+no pin is read, and a session that does not finish. ``make signoff`` runs
+it on each revision, and a failure fails that revision's part.
+
 16. The late change
 ===================
 

@@ -24,6 +24,9 @@ set_clock_uncertainty -hold  0.05  [get_clocks clk_core]
 set_clock_uncertainty -setup 0.30  [get_clocks hclk]
 set_clock_uncertainty -hold  0.05  [get_clocks hclk]
 
+set_max_transition -clock_path 0.150 [get_clocks clk_core]
+set_max_transition -clock_path 0.150 [get_clocks hclk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
