@@ -39,7 +39,9 @@ of its metal layers and vias only.
 
 Every figure in this datasheet comes from run 025, a build of all four
 revisions, or was read from that run's databases, extraction, sign-off
-reports and hand-off views. The sign-off of each revision in run 025 is
+reports and hand-off views. The timing models of section 2 are those of
+run 028, which wrote the views again from the databases and extraction of
+run 026, the release run, whose figures equal run 025's. The sign-off of each revision in run 025 is
 listed below with its worst setup slack at the slow corner and its worst
 hold slack at the fast corner, both in the functional mode.
 
@@ -209,9 +211,11 @@ netlist                            one view          ``write_verilog`` of the fi
 netlist with supply connections    one view          ``write_verilog`` with the VDD and VSS
                                                      connections of every cell and macro,
                                                      fill cells included, for the chip's LVS
-Liberty timing model               slow, typ, fast   ``write_timing_model`` on the final
-                                                     database and the sign-off extraction of
-                                                     the corner, in the functional mode
+Liberty timing models, latest      slow, typ, fast   the block's port timing on the final
+and earliest                                         database and the sign-off extraction of
+                                                     the corner, in the functional mode with
+                                                     the 5% derates, written into the frame
+                                                     of ``write_timing_model``
 SPEF                               slow, typ, fast   the sign-off extraction of the revision
 SDC                                func, shift       ``write_sdc`` of each mode, flat, at the
                                                      slow corner
@@ -231,78 +235,86 @@ fast    fast_1p32V_m40C         fast_1p32V_m55C
 ======  ======================  ============================
 
 The files of each folder are listed below with their sizes in bytes, as the
-``README.txt`` of each folder of run 025 gives them. The columns are the
-folders of section 1.1.
+``README.txt`` of each folder of run 028 gives them. Every file but the
+timing models and their reports has the size that run 025 gave it. The
+columns are the folders of section 1.1.
 
-=====================  ==========  ============  ===============  =================  ==================
-File                   gsq_132mhz  gsq_137p5mhz  gsq_132mhz_base  gsq_137p5mhz_base  Content
-=====================  ==========  ============  ===============  =================  ==================
-``gsq_top.gds``        40,594,216    40,594,108       40,575,658         40,575,550  layout
-``gsq_top.lef``            50,195        50,195           50,195             50,195  abstract
-``gsq_top.v``           4,501,886     4,501,886        4,501,118          4,501,118  netlist
-``gsq_top_pg.v``        8,481,490     8,481,490        8,480,734          8,480,734  netlist for LVS
-``gsq_top_func.sdc``    3,721,142     3,721,142        3,721,142          3,721,142  func constraints
-``gsq_top_shift.sdc``     138,721       138,721          138,721            138,721  shift constraints
-``gsq_top_slow.lib``      251,382       251,382          249,506            249,506  slow model
-``gsq_top_typ.lib``       251,380       251,380          249,504            249,504  typical model
-``gsq_top_fast.lib``      251,382       251,382          249,506            249,506  fast model
-``gsq_top_slow.spef``  34,933,857    34,934,478       34,914,721         34,915,342  slow extraction
-``gsq_top_typ.spef``   34,933,854    34,934,475       34,914,718         34,915,339  typical extraction
-``gsq_top_fast.spef``  34,933,857    34,934,478       34,914,721         34,915,342  fast extraction
-=====================  ==========  ============  ===============  =================  ==================
+========================  ==========  ============  ===============  =================  ======================
+File                      gsq_132mhz  gsq_137p5mhz  gsq_132mhz_base  gsq_137p5mhz_base  Content
+========================  ==========  ============  ===============  =================  ======================
+``gsq_top.gds``           40,594,216    40,594,108       40,575,658         40,575,550  layout
+``gsq_top.lef``               50,195        50,195           50,195             50,195  abstract
+``gsq_top.v``              4,501,886     4,501,886        4,501,118          4,501,118  netlist
+``gsq_top_pg.v``           8,481,490     8,481,490        8,480,734          8,480,734  netlist for LVS
+``gsq_top_func.sdc``       3,721,142     3,721,142        3,721,142          3,721,142  func constraints
+``gsq_top_shift.sdc``        138,721       138,721          138,721            138,721  shift constraints
+``gsq_top_slow_max.lib``     243,112       243,112          241,332            241,332  slow latest model
+``gsq_top_slow_min.lib``     243,114       243,114          241,334            241,334  slow earliest model
+``gsq_top_typ_max.lib``      243,110       243,110          241,330            241,330  typical latest model
+``gsq_top_typ_min.lib``      243,112       243,112          241,332            241,332  typical earliest model
+``gsq_top_fast_max.lib``     243,112       243,112          241,332            241,332  fast latest model
+``gsq_top_fast_min.lib``     243,114       243,114          241,334            241,334  fast earliest model
+``gsq_top_slow.spef``     34,933,857    34,934,478       34,914,721         34,915,342  slow extraction
+``gsq_top_typ.spef``      34,933,854    34,934,475       34,914,718         34,915,339  typical extraction
+``gsq_top_fast.spef``     34,933,857    34,934,478       34,914,721         34,915,342  fast extraction
+========================  ==========  ============  ===============  =================  ======================
 
 The reports and checks in the ``reports`` subfolder are listed below in the
-same way.
+same way. The sizes of the check reports other than the timing models' are
+those of run 025.
 
-========================  ==========  ============  ===============  =================  ========================
-File                      gsq_132mhz  gsq_137p5mhz  gsq_132mhz_base  gsq_137p5mhz_base  Content
-========================  ==========  ============  ===============  =================  ========================
-``func_slow_setup.rpt``      451,713       535,600          431,129            537,111  func slow setup
-``func_slow_hold.rpt``       250,130       250,130          249,852            249,852  func slow hold
-``func_typ_setup.rpt``       347,860       349,664          347,542            349,346  func typ setup
-``func_typ_hold.rpt``        248,666       248,666          248,810            248,810  func typ hold
-``func_fast_setup.rpt``      346,698       346,698          346,379            346,379  func fast setup
-``func_fast_hold.rpt``       252,816       252,816          253,337            253,337  func fast hold
-``shift_slow_setup.rpt``     381,187       381,187          380,225            380,225  shift slow setup
-``shift_slow_hold.rpt``      250,050       250,050          249,772            249,772  shift slow hold
-``shift_typ_setup.rpt``      383,138       383,138          382,820            382,820  shift typ setup
-``shift_typ_hold.rpt``       248,586       248,586          248,730            248,730  shift typ hold
-``shift_fast_setup.rpt``     385,138       385,138          384,819            384,819  shift fast setup
-``shift_fast_hold.rpt``      252,736       252,736          253,257            253,257  shift fast hold
-``timing_summary.rpt``           608           610              613                615  worst slacks
-``keepout_database.rpt``         540           540              540                540  database in the keep-out
-``lef_keepout.rpt``            1,012         1,016            1,022              1,026  abstract check
-``sdc_func_check.rpt``         1,026         1,032            1,041              1,047  func SDC check
-``sdc_shift_check.rpt``        1,126         1,132            1,141              1,147  shift SDC check
-``supply_netlist.rpt``           501           505              511                515  LVS netlist check
-``liberty_slow.rpt``          55,676        55,676           55,312             55,312  slow model check
-``liberty_typ.rpt``           55,674        55,674           55,310             55,310  typical model check
-``liberty_fast.rpt``          55,676        55,676           55,312             55,312  fast model check
-``gsq_top_bloated.lef``       49,834        49,834           49,834             49,834  abstract before the cut
-========================  ==========  ============  ===============  =================  ========================
+==========================  ==========  ============  ===============  =================  ========================
+File                        gsq_132mhz  gsq_137p5mhz  gsq_132mhz_base  gsq_137p5mhz_base  Content
+==========================  ==========  ============  ===============  =================  ========================
+``func_slow_setup.rpt``        451,713       535,600          431,129            537,111  func slow setup
+``func_slow_hold.rpt``         250,130       250,130          249,852            249,852  func slow hold
+``func_typ_setup.rpt``         347,860       349,664          347,542            349,346  func typ setup
+``func_typ_hold.rpt``          248,666       248,666          248,810            248,810  func typ hold
+``func_fast_setup.rpt``        346,698       346,698          346,379            346,379  func fast setup
+``func_fast_hold.rpt``         252,816       252,816          253,337            253,337  func fast hold
+``shift_slow_setup.rpt``       381,187       381,187          380,225            380,225  shift slow setup
+``shift_slow_hold.rpt``        250,050       250,050          249,772            249,772  shift slow hold
+``shift_typ_setup.rpt``        383,138       383,138          382,820            382,820  shift typ setup
+``shift_typ_hold.rpt``         248,586       248,586          248,730            248,730  shift typ hold
+``shift_fast_setup.rpt``       385,138       385,138          384,819            384,819  shift fast setup
+``shift_fast_hold.rpt``        252,736       252,736          253,257            253,257  shift fast hold
+``timing_summary.rpt``             608           610              613                615  worst slacks
+``keepout_database.rpt``           540           540              540                540  database in the keep-out
+``lef_keepout.rpt``              1,012         1,016            1,022              1,026  abstract check
+``sdc_func_check.rpt``           1,026         1,032            1,041              1,047  func SDC check
+``sdc_shift_check.rpt``          1,126         1,132            1,141              1,147  shift SDC check
+``supply_netlist.rpt``             501           505              511                515  LVS netlist check
+``model_slow_frame.lib``       251,382       251,382          249,506            249,506  slow model frame
+``model_slow_figures.tsv``     643,989       643,989          637,645            637,645  slow port figures
+``model_slow_summary.rpt``         154           154              154                154  slow models written
+``model_typ_frame.lib``        251,380       251,380          249,504            249,504  typical model frame
+``model_typ_figures.tsv``      643,989       643,989          637,645            637,645  typical port figures
+``model_typ_summary.rpt``          153           153              153                153  typical models written
+``model_fast_frame.lib``       251,382       251,382          249,506            249,506  fast model frame
+``model_fast_figures.tsv``     643,989       643,989          637,645            637,645  fast port figures
+``model_fast_summary.rpt``         154           154              154                154  fast models written
+``liberty_slow.rpt``            57,019        57,019           56,651             56,651  slow models check
+``liberty_typ.rpt``             57,016        57,016           56,648             56,648  typical models check
+``liberty_fast.rpt``            57,019        57,019           56,651             56,651  fast models check
+``gsq_top_bloated.lef``         49,834        49,834           49,834             49,834  abstract before the cut
+==========================  ==========  ============  ===============  =================  ========================
 
-The Liberty models are written by ``write_timing_model``, which abstracts the
-block's own timing graph at one corner. They are not characterized against
-the layout. Each model is written in a session of its own from the
-functional constraints without their input drivers, since the chip's own
-drivers would otherwise be counted twice, and with the clock source latency
-set to 0, which the chip supplies. The README of each folder states this,
-and each model session reported that it wrote the model from 133 inputs
-without drivers. The shift mode is given by its SDC and its timing reports
-only.
+The timing models are described in section 2.2. The shift mode is given by
+its SDC and its timing reports only.
 
 ``make views`` checks the views it writes. The abstract is checked against
 the keep-out box, the written SDC of each mode is read back with only the
 Liberty and the netlist, and the supply netlist is checked for both rails
-on every cell and macro. The timing model of each corner is compared with
-the block's own timing of the same ports on the database, the corner's
-extraction and the functional SDC, with a tolerance of 1 ps for setup, hold
-and insertion and 20 ps for the latest clock-to-output. The last lines of
-these checks for the release 1.1 revision at 132 MHz in run 025 are given
-below, with the paths given from the project's root. The timing models' lines
-are those of the slow, typical and fast corners in turn. The reports of the
-other three revisions end in the same lines for their own folders, with
-831 model figures in a base revision.
+on every cell and macro. The timing models of each corner are compared with
+the block's own timing of the same ports, with the derates, on the
+database, the corner's extraction and the functional SDC. The check fails
+on any figure of either model that is optimistic against the block's, and
+on an arc or a block figure that has no counterpart. The last lines of
+these checks for the release 1.1 revision at 132 MHz are given below, with
+the paths given from the project's root, the first four from run 025 and
+the timing models' from run 028, for the slow, typical and fast corners in
+turn. The reports of the other three revisions end in the same lines for
+their own folders, with 1,670 model figures in a base revision.
 
 .. code-block:: text
 
@@ -310,12 +322,12 @@ other three revisions end in the same lines for their own folders, with
    PASS  sdc_check                build/handoff/gsq_132mhz/gsq_top_func.sdc reads alone
    PASS  sdc_check                build/handoff/gsq_132mhz/gsq_top_shift.sdc reads alone
    PASS  supply_netlist           build/handoff/gsq_132mhz/gsq_top_pg.v connects every cell and macro to VDD and VSS
-   PASS  835 model figures within their tolerance of the block's own
-   PASS  835 model figures within their tolerance of the block's own
-   PASS  835 model figures within their tolerance of the block's own
+   PASS  1678 model figures at the slow corner, none optimistic against the block's derated timing
+   PASS  1678 model figures at the typ corner, none optimistic against the block's derated timing
+   PASS  1678 model figures at the fast corner, none optimistic against the block's derated timing
 
-A model of release 1.1 has 835 figures, against 831 in a base revision,
-because ``hreadyout`` and ``hresp`` have a latest and an earliest
+A model pair of release 1.1 has 1,678 figures, against 1,670 in a base
+revision, because ``hreadyout`` and ``hresp`` have a latest and an earliest
 clock-to-output there. In the base revisions they are driven by tie cells
 and have no arc. The read back of each written SDC reports the held spare
 flops as unclocked register pins, 66 in a base revision and 65 in release
@@ -323,38 +335,79 @@ flops as unclocked register pins, 66 in a base revision and 65 in release
 or output delay in the functional mode, since section 7 bounds them
 instead.
 
-2.2 Limits of the views
+2.2 Timing models
+-----------------
+
+Each corner has two Liberty models of the block with the same cell, pins
+and arcs. ``gsq_top_CORNER_max.lib`` holds the latest figures and
+``gsq_top_CORNER_min.lib`` the earliest, and the chip reads the first as
+its max library and the second as its min library. The figures are the
+block's own timing at the corner with the derates of section 7, 0.95 on
+early and 1.05 on late paths, so no figure is optimistic against the
+block's sign-off (*Loganberry-GSQ Specification*, section 15.9). They are
+taken without the port budgets and input drivers of the constraints, which
+the chip supplies, and with the clock source latency at 0. The figures of
+each model are listed below.
+
+===================  ==================================  ==================================
+Figure               ``_max`` model                      ``_min`` model
+===================  ==================================  ==================================
+setup                data late, clock early              the same
+hold                 clock late, data early              the same
+clock-to-output      latest arrival, a table of load     earliest arrival, a table of load
+clock tree path      earliest and latest arrival at      the same
+(min and max)        the registers
+===================  ==================================  ==================================
+
+A chip timer uses the max library for setup and the latest arrivals and the
+min library for hold and the earliest arrivals. In OpenSTA the pair of the
+slow corner is read as below, and each other corner takes its own pair.
+
+.. code-block:: text
+
+   read_liberty -max gsq_top_slow_max.lib
+   read_liberty -min gsq_top_slow_min.lib
+
+The clock-to-output tables are indexed by the total load on the pin, its
+own capacitance in the model plus the chip's load, from the pin's own load
+up to 300 fF above it. The chip's 20 fF is a table point. Each figure of
+the tables includes the block's clock tree from the clock pin, and the
+clock tree path figures give that tree alone. The chip therefore times the
+block with propagated clocks. With ideal clocks OpenSTA takes the clock
+tree path figures off every arc, so that in run 028 it timed ``hrdata[0]``
+0.425 ns early at its earliest and 0.544 ns early at its latest, at the
+slow corner.
+
+In run 028 the pair of the release 1.1 revision at 132 MHz was read in
+this way in OpenSTA 3.1.0 under a wrapper netlist, with propagated clocks
+and 20 fF on ``hrdata[0]``. Its arrivals are given below against the
+block's own, at the slow corner.
+
+==========  ============  ============
+Arrival     Chip timer    Block
+==========  ============  ============
+earliest    1.55638 ns    1.55639 ns
+latest      3.90748 ns    3.90713 ns
+==========  ============  ============
+
+The models differ from the block's derated figures by rounding and by the
+bend of the tables between their loads. Over the four revisions and three
+corners of run 028, the latest figures lie 0 to 2.04 ps above the block's
+and the earliest 0 to 0.27 ps below. Release 1.1's single model a corner,
+read as both, gave the earliest clock-to-output of ``hrdata`` 1.56 ns to
+2.42 ns later than the block at the slow corner and its setup figures up
+to 258.6 ps too small. ``make liberty-check`` runs the check of section
+2.1 on models written elsewhere, and it failed release 1.1's at every
+corner in run 028.
+
+2.3 Limits of the views
 -----------------------
 
 A timing model does not carry the figures below, and the chip's own
 constraints must supply them.
 
-* The on-chip variation derates of the constraints, 5% early and late on
-  cells and wires. The comparison's derated view puts them at up to
-  258.6 ps in the release 1.1 revisions and 258.5 ps in the base revisions
-  at the slow corner of run 025, on the setup figure of ``rast_ready``.
 * The clock uncertainty of section 7, which no setup or hold figure of a
   model includes.
-* The earliest clock-to-output. A model has one clock-to-output table, from
-  the latest path, and a chip timer reads it for the earliest as well. The
-  earliest path of the release 1.1 revisions in run 025 is shorter than
-  the latest by the amounts below, in ns, the same in both revisions. The chip must
-  therefore time hold at these outputs with the netlist and the SPEF, or
-  allow that much.
-
-  ===============  ============  ============  ============
-  Outputs          slow          typ           fast
-  ===============  ============  ============  ============
-  ``hrdata``       1.49 to 2.35  0.90 to 1.42  0.57 to 0.89
-  ``hresp``        1.29          0.77          0.48
-  ``hreadyout``    0.94          0.56          0.34
-  ===============  ============  ============  ============
-
-  In the base revisions the ``hrdata`` figures are 1.42 to 2.27 ns at the
-  slow corner and 0.54 to 0.87 ns at the fast corner. On
-  the DMA, rasterizer and interrupt outputs the model's figure is within
-  15.1 ps of the block's earliest clock-to-output at every corner and in
-  every revision of run 025.
 * Any dependence on the input slew. Setup and hold are single values, taken
   with an ideal input.
 * The exceptions inside the block. The bounds on ``rst_n``, ``test_mode``,
@@ -362,17 +415,24 @@ constraints must supply them.
   hold paths, become plain setup and clock-to-output arcs or leave no arc.
   ``rst_n`` and ``scan_in`` have no hold arc, and ``scan_en`` and
   ``test_mode``, which the functional mode holds at 0, have no arc.
+  ``scan_out`` has an earliest clock-to-output, although the functional
+  mode times no hold there.
 * The shift mode, since only the functional constraints are read.
 * Power and leakage.
+* Loads more than 300 fF above a pin's own, where a chip timer extends the
+  tables beyond their last point.
 
 The points below were not checked for the views.
 
 * The LEF abstract was not compared with the GDS by a tool. Its check reads
   it against the keep-out box only.
-* The Liberty models were compared with the block's own port timing, but
-  they were not characterized, and their sensitivity to input slew and
-  output load was taken at one slew and one load.
-* No chip-level flow has read the views.
+* The Liberty models were compared with the block's own derated port
+  timing at the 20 fF of the constraints. Between the loads of their
+  tables the block's delay was measured only midway, the models were not
+  characterized, and their sensitivity to input slew was taken at one
+  slew.
+* No chip-level flow has read the views. The pair of timing models was
+  read in OpenSTA under a wrapper netlist only (section 2.2).
 
 3. Power connection
 ===================
@@ -784,7 +844,7 @@ operation.
 ===============
 
 The points below were not checked for this datasheet, in addition to the
-limits of the views in section 2.2.
+limits of the views in section 2.3.
 
 * The chip's TopMetal2 grid against TM2.bR and the other TopMetal2 rules,
   and the chip's DRC across the block's outline and the keep-out's edges.

@@ -1409,7 +1409,7 @@ Registers that are clocked apart from the others on purpose are left out of
 the spread. They are listed below with the reason, the offset and the flow
 step that sets it.
 
-=====================  ==========================  =================  ========================
+=====================  ==========================  =================  =================
 Registers              Reason                      Offset             Set by
 =====================  ==========================  =================  ========================
 eight SRAM clock pins  time for the SRAM read      0.70 ns ahead of   clock tree synthesis,
@@ -1426,6 +1426,56 @@ corner. It fails on a pin over its clock's limit, a clock without a limit,
 a spread over 0.40 ns, a missing extraction or corner, a session in which
 no pin is read, and a session that does not finish. ``make signoff`` runs
 it on each revision, and a failure fails that revision's part.
+=======
+15.9 Timing models
+------------------
+
+The hand-off views give the chip a Liberty timing model of the block at
+each corner. No figure of a model may be optimistic against the block's
+own timing at that corner with the derates of section 15.3, which are
+0.95 on early paths and 1.05 on late paths, on cells and on wires, as
+sign-off applies them. Setup, hold and the latest clock-to-output of a
+model are therefore no smaller than the block's, and its earliest
+clock-to-output is no later. The figures are taken in the functional mode
+on the sign-off extraction, without the port budgets and input drivers of
+the constraints, which the chip supplies, and with the clock source latency
+at 0.
+
+The earliest figures are carried in a second library beside each model,
+so every corner has a pair with the same cell, pins and arcs. The figures
+of each are listed below. The block's paths give them with the derates in
+force, the clock and data paths taken late or early as the check needs.
+
+===================  ========================================  ========================================
+Figure               Latest model (``_max``)                   Earliest model (``_min``)
+===================  ========================================  ========================================
+setup                data late, clock early                    as in the latest model
+hold                 clock late, data early                    as in the latest model
+clock-to-output      clock and data late                       clock and data early
+clock insertion      earliest and latest arrival at the        as in the latest model
+                     registers
+===================  ========================================  ========================================
+
+A pair was chosen over earliest arcs inside one library for three reasons.
+A chip timer takes the pair as its max and min library, with the latest
+model for setup and the earliest for hold, and OpenSTA 3.1.0 reads it that
+way. The same timer does not read an earliest arc in the same library. In
+run 028 a second clock-to-output group marked
+``min_delay_arc`` on one output replaced that output's latest table as
+well, so the latest figure was lost. Each library of the pair is also a
+whole model on its own, and both carry the same setup and hold, so a timer
+given either one times setup and hold no more optimistically than the
+block.
+
+The clock-to-output tables are measured at external loads of 0, 10, 20,
+40, 80, 160 and 300 fF, each added to the pin's own load, and the 20 fF of
+section 15.3 is one of them. A chip timer reads a table as straight lines
+between its loads, and the block's delay bends away from them by a few
+picoseconds. Each table is therefore also measured midway between its
+loads, and where the midpoint falls on the optimistic side of the line,
+the table's values at the loads on either side are moved outward by the
+difference. Every
+figure is rounded outward to the 10 fs that the models print.
 
 16. The late change
 ===================

@@ -3,8 +3,7 @@
 # Hand-off views of a revision at one corner and mode
 # ==============================================================================
 
-# One corner a session: with several loaded, every timing model gets the
-# slow corner's clock-to-output and hides hold misses at the chip level
+# Libraries of this corner only
 set corner $::env(GSQ_CORNER)
 set mode   $::env(GSQ_MODE)
 set libraries(slow) $::env(SLOW_LIB_FILES)
@@ -32,26 +31,6 @@ set dbu    [$block getDbUnitsPerMicron]
 # extraction is timed wrongly until the extraction is read again
 set ::clock_tree_built 1
 read_spef $spef
-
-# The timing model is written from the functional constraints without their
-# input drivers, since the chip's own drivers would otherwise be counted
-# twice. The SDC's set_driving_cell is made a no-op in that session because
-# set_drive 0 does not take a driving cell off in this OpenSTA.
-if {$mode eq "model"} {
-    set ::env(SIGNOFF_MODE) func
-    rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {}
-    source $::env(FLOW_ROOT)/constraints/gsq_func.sdc
-    read_spef $spef
-    set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-    file copy -force $spef $views/${design}_$corner.spef
-    set summary [open $reports/model_${corner}_summary.rpt w]
-    puts $summary "model  $corner written from [llength [all_inputs]] inputs without drivers"
-    close $summary
-    utl::info FLW 981 "Timing model at the $corner corner written to $views."
-    exit
-}
 
 set ::env(SIGNOFF_MODE) $mode
 source $::env(FLOW_ROOT)/constraints/gsq_$mode.sdc

@@ -75,10 +75,9 @@ $(VIEWS_REPORTS)/inputs.sha1: FORCE
 	@sha1sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEWS_SPEF)/*.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# One OpenROAD session for each mode and corner, and one for the timing
-# model of each corner. The slow sessions write the SDC, the slow func
-# session writes the abstract, the netlists and the GDS, and the model
-# sessions write the Liberty and copy the extraction.
+# One OpenROAD session for each mode and corner. The slow sessions write
+# the SDC, and the slow func session writes the abstract, the netlists and
+# the GDS.
 define views_session
 $(VIEWS_REPORTS)/$(1)_$(2)_summary.rpt: $(VIEWS_REPORTS)/inputs.sha1 flow/handoff_views.tcl \
                                           flow/handoff_abstract.tcl flow/constraints/gsq_func.sdc \
@@ -89,8 +88,27 @@ $(VIEWS_REPORTS)/$(1)_$(2)_summary.rpt: $(VIEWS_REPORTS)/inputs.sha1 flow/handof
 	    GSQ_CORE_PERIOD=$(VIEWS_PERIOD_$(VARIANT)) GSQ_KEEPOUT="$$(VIEWS_KEEPOUT)"
 endef
 
-$(foreach mode,$(VIEWS_MODES) model,$(foreach corner,$(VIEWS_CORNERS),\
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
     $(eval $(call views_session,$(mode),$(corner)))))
+
+# One OpenROAD session for the timing models of each corner, which measures
+# the port figures with the derates and copies the extraction. The latest
+# and earliest models are then written from its figures.
+define model_session
+$(VIEWS_REPORTS)/model_$(1)_summary.rpt: $(VIEWS_REPORTS)/inputs.sha1 flow/handoff_model.tcl \
+                                           scripts/bound_liberty.py flow/constraints/gsq_func.sdc
+	rm -f $(VIEWS_REPORTS)/model_$(1)_frame.lib $(VIEWS_REPORTS)/model_$(1)_figures.tsv
+	spef=$$$$(ls $(VIEWS_SPEF)/$(1)*.spef | head -1); \
+	$(call ORFS_RUN,flow/handoff_model.tcl,6_views_model_$(1)) \
+	    GSQ_CORNER=$(1) GSQ_SPEF=$$$$spef GSQ_VIEWS_DIR=$(VIEWS_DIR) \
+	    GSQ_CORE_PERIOD=$(VIEWS_PERIOD_$(VARIANT))
+	python3 scripts/bound_liberty.py --corner $(1) \
+	    --frame $(VIEWS_REPORTS)/model_$(1)_frame.lib --figures $(VIEWS_REPORTS)/model_$(1)_figures.tsv \
+	    --max $(VIEWS_DIR)/gsq_top_$(1)_max.lib --min $(VIEWS_DIR)/gsq_top_$(1)_min.lib > $$@.new; \
+	status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call model_session,$(corner))))
 
 VIEWS_SESSIONS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
                     $(VIEWS_REPORTS)/$(mode)_$(corner)_summary.rpt))
@@ -118,14 +136,36 @@ $(VIEWS_REPORTS)/supply_netlist.rpt: $(VIEWS_REPORTS)/func_slow_summary.rpt flow
 	    tclsh flow/views_supply_check.tcl > $@.new 2>&1; \
 	status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
-# Timing model of each corner against the block's own port timing
+# Timing models of each corner against the block's own derated port timing
 $(VIEWS_REPORTS)/liberty_%.rpt: $(VIEWS_REPORTS)/model_%_summary.rpt scripts/compare_liberty.py \
                                 scripts/compare_liberty.tcl
 	spef=$$(ls $(VIEWS_SPEF)/$**.spef | head -1); \
-	python3 scripts/compare_liberty.py --odb $(RESULTS)/6_final.odb --liberty $(VIEWS_DIR)/gsq_top_$*.lib \
+	python3 scripts/compare_liberty.py --odb $(RESULTS)/6_final.odb \
+	    --max-liberty $(VIEWS_DIR)/gsq_top_$*_max.lib --min-liberty $(VIEWS_DIR)/gsq_top_$*_min.lib \
 	    --spef $$spef --sdc flow/constraints/gsq_func.sdc --corner $* --period $(VIEWS_PERIOD_$(VARIANT)) \
 	    --threads 1 --out $(VIEWS_REPORTS)/liberty_$* > $@.new 2>&1; \
-	status=$$?; tail -3 $@.new; test $$status -eq 0 && mv $@.new $@
+	status=$$?; tail -1 $@.new; test $$status -eq 0 && mv $@.new $@
+
+# Models written elsewhere, such as a release's folder, against the block of
+# VARIANT at LIBERTY_CORNER. A release that has one model a corner gives it
+# as both, since a chip timer that reads one library uses it for both.
+LIBERTY_MAX    ?=
+LIBERTY_MIN    ?= $(LIBERTY_MAX)
+LIBERTY_CORNER ?= slow
+
+.PHONY: liberty-check
+liberty-check:
+	@test -n "$(VIEWS_NAME_$(VARIANT))" -a -n "$(LIBERTY_MAX)" || \
+	    { echo "liberty-check: VARIANT=closed, eco137, r11_132 or r11_137 and LIBERTY_MAX=FILE [LIBERTY_MIN=FILE]"; exit 1; }
+	mkdir -p build/liberty-check
+	spef=$$(ls $(VIEWS_SPEF)/$(LIBERTY_CORNER)*.spef | head -1); \
+	python3 scripts/compare_liberty.py --odb $(RESULTS)/6_final.odb \
+	    --max-liberty $(LIBERTY_MAX) --min-liberty $(LIBERTY_MIN) \
+	    --spef $$spef --sdc flow/constraints/gsq_func.sdc --corner $(LIBERTY_CORNER) \
+	    --period $(VIEWS_PERIOD_$(VARIANT)) --threads 4 --out build/liberty-check/$(VARIANT)_$(LIBERTY_CORNER) \
+	    > build/liberty-check/$(VARIANT)_$(LIBERTY_CORNER).rpt 2>&1; \
+	status=$$?; sed -n '/^Pessimism/,/^$$/p' build/liberty-check/$(VARIANT)_$(LIBERTY_CORNER).rpt; \
+	tail -1 build/liberty-check/$(VARIANT)_$(LIBERTY_CORNER).rpt; exit $$status
 
 VIEWS_CHECKS := $(VIEWS_REPORTS)/lef_keepout.rpt $(VIEWS_REPORTS)/supply_netlist.rpt \
                 $(foreach mode,$(VIEWS_MODES),$(VIEWS_REPORTS)/sdc_$(mode)_check.rpt) \

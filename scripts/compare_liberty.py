@@ -1,6 +1,6 @@
 # ==============================================================================
 # compare_liberty.py
-# Hand-off Liberty model against the block's port timing
+# Hand-off timing models against the block's derated port timing
 # ==============================================================================
 
 import argparse
@@ -11,24 +11,6 @@ import sys
 from pathlib import Path
 
 SCRIPT_DIR = Path(__file__).resolve().parent
-
-# Largest difference allowed between a model figure and the block's own, in
-# ns. The writer copies the setup, hold and insertion figures from the same
-# timer on the same extraction, so they agree to the model's 10 fs print
-# resolution, and 1 ps allows for rounding alone. The clock-to-output is a
-# table of the port driver's delay against load, which leaves out the
-# resistance of the block's own wire to the port. That wire costs its
-# resistance times the external load, up to 17 ps on the longest port wire
-# (rast_data[86], 372 fF) at the fast corner, so 20 ps is allowed there. A
-# stale model, one of another corner or revision, or an edited arc differs
-# by more.
-TOLERANCE_NS = {
-    "setup": 0.001,
-    "hold": 0.001,
-    "insertion_min": 0.001,
-    "insertion_max": 0.001,
-    "clock_output_max": 0.020,
-}
 
 # SDC's output load, in pF
 OUTPUT_LOAD_PF = 0.020
@@ -45,23 +27,28 @@ SRAM_MASTERS = [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
 ]
 
+# Port groups of the integration datasheet
 INTERFACES = [
-    ("dma", r"dma_(valid|data\[\d+\]|last|ready)"),
+    ("DMA stream", r"dma_(valid|data\[\d+\]|last|ready)"),
     ("rasterizer", r"rast_(ready|valid|data\[\d+\])"),
-    ("ahb", r"(hsel|haddr\[\d+\]|htrans\[\d+\]|hwrite|hsize\[\d+\]|hwdata\[\d+\]|hready|hreadyout|hresp|hrdata\[\d+\])"),
-    ("interrupt", r"irq"),
-    ("resets", r"(rst_n|hresetn)"),
+    ("AHB-Lite", r"(hsel|haddr\[\d+\]|htrans\[\d+\]|hwrite|hsize\[\d+\]|hwdata\[\d+\]|hready|hresetn"
+                 r"|hreadyout|hresp|hrdata\[\d+\])"),
+    ("irq", r"irq"),
+    ("rst_n", r"rst_n"),
     ("scan", r"(scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode)"),
     ("clocks", r"(clk_core|hclk)"),
 ]
 
-# Figures that the model carries and that are held to the tolerance
-CARRIED = tuple(TOLERANCE_NS)
+# Figures that each model must carry. A chip timer reads the latest model
+# for setup and the earliest for hold, so both carry setup and hold.
+CARRIED = {
+    "max": ("setup", "hold", "clock_output_max", "insertion_min", "insertion_max"),
+    "min": ("setup", "hold", "clock_output_min", "insertion_min", "insertion_max"),
+}
 
-# Figures where the larger value is the worse one
-LARGER_IS_WORSE = ("setup", "hold", "clock_output_max", "insertion_max")
-
-VIEWS = ("ideal", "derated")
+# Figures where an earlier value than the block's is optimistic; for the
+# others a later one is
+EARLIEST = ("clock_output_min", "insertion_min")
 
 
 def interface_of(port):
@@ -151,7 +138,7 @@ def table_value(group, load):
     return values[lower] + share * (values[lower + 1] - values[lower])
 
 
-def model_figures(path):
+def model_figures(path, side):
     library = parse_liberty(Path(path).read_text())
     cells = [group for group in library.groups[0].groups if group.kind == "cell"]
     if len(cells) != 1:
@@ -178,21 +165,22 @@ def model_figures(path):
                         figures[(kind, port, clock, transition)] = table_value(table, 0.0)
             elif timing_type == "rising_edge":
                 # A chip timer adds the pin's own capacitance, the block's
-                # wire to the port, to the load it looks the table up at
+                # wire to the port, to the load it looks the table up at.
+                # The latest model's table is read as the latest figure and
+                # the earliest model's as the earliest.
                 load = OUTPUT_LOAD_PF + capacitance
                 for transition in ("rise", "fall"):
                     table = tables.get(f"cell_{transition}")
                     if table:
-                        value = table_value(table, load)
-                        figures[("clock_output_max", port, clock, transition)] = value
-                        figures[("clock_output_min", port, clock, transition)] = value
+                        figures[(f"clock_output_{side}", port, clock, transition)] = table_value(table, load)
             elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
                 if timing.attributes.get("timing_sense", "positive_unate") != "positive_unate":
-                    continue
-                table = tables.get("cell_rise")
-                if table:
-                    kind = "insertion_min" if timing_type.startswith("min") else "insertion_max"
-                    figures[(kind, port, port, "rise")] = table_value(table, 0.0)
+                    raise ValueError(f"{port}: clock tree path of sense {timing.attributes['timing_sense']}")
+                kind = "insertion_min" if timing_type.startswith("min") else "insertion_max"
+                for transition in ("rise", "fall"):
+                    table = tables.get(f"cell_{transition}")
+                    if table:
+                        figures[(kind, port, port, transition)] = table_value(table, 0.0)
             else:
                 raise ValueError(f"{port}: timing type {timing_type} is not compared")
     return figures
@@ -224,6 +212,7 @@ def block_figures(arguments, table_path):
     if arguments.period:
         environment["GSQ_CORE_PERIOD"] = arguments.period
     log_path = table_path.with_suffix(".log")
+    table_path.unlink(missing_ok=True)
     command = ["openroad", "-exit", "-no_init", "-threads", str(arguments.threads),
                str(SCRIPT_DIR / "compare_liberty.tcl")]
     with open(log_path, "w") as log:
@@ -231,19 +220,21 @@ def block_figures(arguments, table_path):
     if result.returncode != 0:
         raise RuntimeError(f"openroad exited with {result.returncode}; see {log_path}")
     log_text = log_path.read_text()
-    for view in VIEWS:
-        if f"Port timing of the {view} view written." not in log_text:
-            raise RuntimeError(f"the {view} view was not finished; see {log_path}")
+    if "Port timing of the block written." not in log_text:
+        raise RuntimeError(f"the block's port timing was not finished; see {log_path}")
     errors = [line for line in log_text.splitlines() if line.startswith("[ERROR")]
     if errors:
         raise RuntimeError(f"openroad reported errors, first: {errors[0]}")
-    figures = {view: {} for view in VIEWS}
+    figures = {}
     for number, line in enumerate(table_path.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if len(fields) != 6 or fields[0] not in VIEWS:
-            raise ValueError(f"{table_path}:{number}: unparsed line '{line}'")
-        view, kind, port, clock, transition, value = fields
-        figures[view][(kind, port, clock, transition)] = float(value)
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            kind, port, clock, transition, value = fields
+            figures[(kind, port, clock, transition)] = float(value)
+        except ValueError:
+            raise ValueError(f"{table_path}:{number}: unparsed line '{line}'") from None
     return figures
 
 
@@ -251,85 +242,83 @@ def block_figures(arguments, table_path):
 # Comparison
 # ==============================================================================
 
-def worst(kind, values):
-    return max(values) if kind in LARGER_IS_WORSE else min(values)
+def optimism(kind, difference):
+    """How far a figure is on the chip's unsafe side, in ns, or 0."""
+    if kind in EARLIEST:
+        return max(difference, 0.0)
+    return max(-difference, 0.0)
 
 
-def compare(model, block):
-    rows = []
+def compare(models, block):
+    rows = {}
     failures = []
-    keys = set(model) | set(block["ideal"])
-    groups = {}
-    for key in keys:
-        kind, port, clock, transition = key
-        groups.setdefault((kind, port, clock), []).append(transition)
-    for (kind, port, clock), transitions in sorted(groups.items(), key=lambda item: (interface_of(item[0][1]), item[0])):
-        label = f"{kind} {port} {clock}"
-        differences = {view: [] for view in VIEWS}
-        model_values = []
-        ideal_values = []
-        for transition in sorted(transitions):
-            key = (kind, port, clock, transition)
+    count = 0
+    for side, model in models.items():
+        for key in sorted(set(model) | {key for key in block if key[0] in CARRIED[side]}):
+            kind, port, clock, transition = key
+            label = f"{kind} {port} {clock} {transition}, {side} model"
             if key not in model:
-                if kind in CARRIED:
-                    failures.append(f"{label} {transition}: the block has it, the model has no arc")
+                failures.append(f"{label}: the block has it, the model has no arc")
                 continue
-            if key not in block["ideal"]:
-                if kind in CARRIED:
-                    failures.append(f"{label} {transition}: the model has it, the block has no path")
+            if key not in block:
+                failures.append(f"{label}: the model has it, the block has no path")
                 continue
-            model_values.append(model[key])
-            ideal_values.append(block["ideal"][key])
-            for view in VIEWS:
-                if key in block[view]:
-                    differences[view].append(model[key] - block[view][key])
-            difference = model[key] - block["ideal"][key]
-            if kind in CARRIED and abs(difference) > TOLERANCE_NS[kind]:
-                failures.append(f"{label} {transition}: model {model[key]:.4f} ns, block {block['ideal'][key]:.4f} ns, "
-                                f"difference {difference * 1000:+.1f} ps, allowed {TOLERANCE_NS[kind] * 1000:.0f} ps")
-        if not model_values:
-            continue
-        extreme = {view: max(values, key=abs) if values else None for view, values in differences.items()}
-        rows.append((interface_of(port), kind, port, clock, worst(kind, model_values), worst(kind, ideal_values), extreme))
-    return rows, failures
+            count += 1
+            difference = model[key] - block[key]
+            if optimism(kind, difference) > 0.0:
+                failures.append(f"{label}: model {model[key]:.5f} ns, block {block[key]:.5f} ns, "
+                                f"optimistic by {optimism(kind, difference) * 1000:.2f} ps")
+            row = rows.setdefault((interface_of(port), kind, port, clock), [])
+            row.append((difference, model[key], block[key]))
+    return rows, failures, count
 
 
-def picoseconds(value):
-    return "       -" if value is None else f"{value * 1000:+8.1f}"
+def worst_entry(kind, entries):
+    """The entry nearest the unsafe side."""
+    if kind in EARLIEST:
+        return max(entries)
+    return min(entries)
+
+
+def bound(kind):
+    return "<= 0" if kind in EARLIEST else ">= 0"
 
 
 def print_table(rows, corner):
-    print(f"Port figures at the {corner} corner (ns; differences model minus block in ps)")
-    print(f"{'interface':<11} {'figure':<17} {'port':<14} {'clock':<9} {'model':>8} {'block':>8} "
-          f"{'ideal':>8} {'derated':>8}")
-    for interface, kind, port, clock, model_value, block_value, extreme in rows:
-        print(f"{interface:<11} {kind:<17} {port:<14} {clock:<9} {model_value:8.4f} {block_value:8.4f} "
-              f"{picoseconds(extreme['ideal'])} {picoseconds(extreme['derated'])}")
+    print(f"Port figures at the {corner} corner, the worst transition and model of each "
+          f"(ns; model minus block in ps)")
+    print(f"{'interface':<11} {'figure':<17} {'port':<14} {'clock':<9} {'model':>9} {'block':>9} "
+          f"{'difference':>10} {'bound':>5}")
+    for (interface, kind, port, clock), entries in sorted(rows.items()):
+        difference, model_value, block_value = worst_entry(kind, entries)
+        print(f"{interface:<11} {kind:<17} {port:<14} {clock:<9} {model_value:9.5f} {block_value:9.5f} "
+              f"{difference * 1000:+10.2f} {bound(kind):>5}")
 
 
 def print_summary(rows, corner):
     summary = {}
-    for interface, kind, port, clock, model_value, block_value, extreme in rows:
-        entry = summary.setdefault((interface, kind, clock), {"ports": set(), **{view: [] for view in VIEWS}})
+    for (interface, kind, port, clock), entries in rows.items():
+        entry = summary.setdefault((interface, kind, clock), {"ports": set(), "differences": []})
         entry["ports"].add(port)
-        for view in VIEWS:
-            if extreme[view] is not None:
-                entry[view].append(extreme[view])
+        entry["differences"].extend(difference for difference, _, _ in entries)
     print()
-    print(f"Per-interface summary at the {corner} corner (model minus block, ps, min / max)")
-    print(f"{'interface':<11} {'figure':<17} {'clock':<9} {'ports':>5} {'ideal':>17} {'derated':>17}")
+    print(f"Pessimism by interface at the {corner} corner: model minus block in ps, smallest and largest")
+    print(f"{'interface':<11} {'figure':<17} {'clock':<9} {'ports':>5} {'smallest':>10} {'largest':>10} "
+          f"{'bound':>5}  result")
     for (interface, kind, clock), entry in sorted(summary.items()):
-        spans = []
-        for view in VIEWS:
-            values = entry[view]
-            spans.append(f"{min(values) * 1000:+8.1f}/{max(values) * 1000:+8.1f}" if values else f"{'-':>17}")
-        print(f"{interface:<11} {kind:<17} {clock:<9} {len(entry['ports']):5d} {spans[0]:>17} {spans[1]:>17}")
+        differences = entry["differences"]
+        unsafe = sum(1 for difference in differences if optimism(kind, difference) > 0.0)
+        result = "pass" if unsafe == 0 else f"FAIL {unsafe} of {len(differences)}"
+        print(f"{interface:<11} {kind:<17} {clock:<9} {len(entry['ports']):5d} {min(differences) * 1000:+10.2f} "
+              f"{max(differences) * 1000:+10.2f} {bound(kind):>5}  {result}")
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="routed database (.odb)")
-    parser.add_argument("--liberty", required=True, help="hand-off Liberty model of the corner")
+    parser.add_argument("--max-liberty", required=True, help="model of the latest figures at the corner")
+    parser.add_argument("--min-liberty", required=True,
+                        help="model of the earliest figures at the corner; a single model is given twice")
     parser.add_argument("--spef", required=True, help="sign-off extraction of the corner")
     parser.add_argument("--sdc", required=True, help="functional SDC")
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
@@ -345,26 +334,29 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     table_path = out / f"port_timing_{arguments.corner}.tsv"
     try:
-        model = model_figures(arguments.liberty)
+        models = {
+            "max": model_figures(arguments.max_liberty, "max"),
+            "min": model_figures(arguments.min_liberty, "min"),
+        }
         block = block_figures(arguments, table_path)
     except (OSError, ValueError, RuntimeError) as error:
         print(f"FAIL  {error}")
         return 1
-    if not model or not block["ideal"]:
+    if not models["max"] or not models["min"] or not block:
         print("FAIL  no figures were read")
         return 1
-    rows, failures = compare(model, block)
+    rows, failures, count = compare(models, block)
     print_table(rows, arguments.corner)
     print_summary(rows, arguments.corner)
     print()
-    carried = sum(1 for key in model if key[0] in CARRIED)
     if failures:
         for failure in failures:
             print(f"FAIL  {failure}")
-        print(f"FAIL  {len(failures)} of {carried} model figures differ by more than their tolerance "
-              f"or have no counterpart")
+        print(f"FAIL  {len(failures)} model figures optimistic against the block's derated timing or "
+              f"without a counterpart, of {count} compared at the {arguments.corner} corner")
         return 1
-    print(f"PASS  {carried} model figures within their tolerance of the block's own")
+    print(f"PASS  {count} model figures at the {arguments.corner} corner, none optimistic against "
+          f"the block's derated timing")
     return 0
 
 

@@ -14,15 +14,20 @@ set ::clock_tree_built 1
 read_spef $::env(GSQ_SPEF)
 
 # Port budgets and input drivers left out of a copy of the SDC, as the
-# model writer takes them. The budgets are set against a reference pin, and
-# OpenSTA can neither replace nor unset such a delay, and set_drive 0 does
-# not take a driving cell off.
+# models are written without them. The budgets are set against a reference
+# pin, and OpenSTA can neither replace nor unset such a delay, and set_drive
+# 0 does not take a driving cell off. The false hold paths to outputs are
+# left out too, since the earliest model gives every output an earliest
+# clock-to-output, and the block's figure is wanted there as well.
 set sdc_file [open $::env(GSQ_SDC)]
 set kept {}
 set removed 0
+set output_holds 0
 foreach line [split [read $sdc_file] "\n"] {
     if {[regexp {^\s*(set_(input|output)_delay|set_driving_cell)\s} $line]} {
         incr removed
+    } elseif {[regexp {^\s*set_false_path\s+-hold\s+-to\s} $line]} {
+        incr output_holds
     } else {
         lappend kept $line
     }
@@ -36,7 +41,7 @@ set sdc_copy [open $budget_free w]
 puts $sdc_copy [join $kept "\n"]
 close $sdc_copy
 source $budget_free
-utl::info FLW 984 "$removed port budget and input driver lines left out of the SDC."
+utl::info FLW 984 "$removed port budget and input driver lines and $output_holds output hold exceptions left out of the SDC."
 
 set figures [open $::env(GSQ_PORT_TIMING) w]
 set clock_names {clk_core hclk}
@@ -48,22 +53,22 @@ foreach port [all_inputs] {
 }
 
 # ==============================================================================
-# Figures of one view
+# Figures
 # ==============================================================================
 
 proc nanoseconds {seconds} {
-    return [format %.5f [expr {$seconds * 1e9}]]
+    return [format %.7f [expr {$seconds * 1e9}]]
 }
 
-proc write_figure {view kind port clock transition value} {
-    puts $::figures [join [list $view $kind $port $clock $transition [nanoseconds $value]] "\t"]
+proc write_figure {kind port clock transition value} {
+    puts $::figures [join [list $kind $port $clock $transition [nanoseconds $value]] "\t"]
 }
 
 # Setup and hold requirement of each input against the clock at its port.
 # The input is launched at 0 ns by each clock in turn, and only the checks
 # captured by that clock are kept, so that no alignment of the two clocks'
 # edges enters the figure.
-proc input_figures {view} {
+proc input_figures {} {
     foreach port $::data_inputs {
         set name [get_name $port]
         foreach clock $::clock_names {
@@ -94,7 +99,7 @@ proc input_figures {view} {
                         }
                     }
                     if {$worst ne ""} {
-                        write_figure $view $kind $name $clock $transition $worst
+                        write_figure $kind $name $clock $transition $worst
                     }
                 }
             }
@@ -104,7 +109,7 @@ proc input_figures {view} {
 }
 
 # Clock-to-output of each output, launched and captured by one clock
-proc output_figures {view} {
+proc output_figures {} {
     foreach port [all_outputs] {
         set name [get_name $port]
         foreach clock $::clock_names {
@@ -117,7 +122,7 @@ proc output_figures {view} {
                         if {[$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne $clock} {
                             continue
                         }
-                        write_figure $view $kind $name $clock $transition [[$end path] arrival]
+                        write_figure $kind $name $clock $transition [[$end path] arrival]
                     }
                 }
             }
@@ -126,53 +131,48 @@ proc output_figures {view} {
     }
 }
 
-# Earliest and latest rise of each clock at its registers
-proc insertion_figures {view} {
+# Earliest and latest edge of each clock at its registers, from that edge
+proc insertion_figures {} {
     array set figures {}
     foreach pin [all_registers -clock_pins] {
         set vertex [lindex [$pin vertices] 0]
-        foreach side {min max} {
-            set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-            if {$path eq "NULL"} {
-                continue
-            }
-            if {![regexp {[v^](?:min|max) (\S+) } [$path tag] -> clock]} {
-                continue
-            }
-            if {$clock ni $::clock_names} {
-                continue
-            }
-            set value [$path arrival]
-            set key $side,$clock
-            if {![info exists figures($key)]
-                || ($side eq "min" && $value < $figures($key))
-                || ($side eq "max" && $value > $figures($key))} {
-                set figures($key) $value
+        foreach transition {rise fall} {
+            foreach side {min max} {
+                set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+                if {$path eq "NULL"} {
+                    continue
+                }
+                if {![regexp {[v^](?:min|max) (\S+) } [$path tag] -> clock]} {
+                    continue
+                }
+                if {$clock ni $::clock_names} {
+                    continue
+                }
+                set value [$path arrival]
+                if {$transition eq "fall"} {
+                    set value [expr {$value - [lindex [[get_clocks $clock] waveform] 1]}]
+                }
+                set key $side,$clock,$transition
+                if {![info exists figures($key)]
+                    || ($side eq "min" && $value < $figures($key))
+                    || ($side eq "max" && $value > $figures($key))} {
+                    set figures($key) $value
+                }
             }
         }
     }
     foreach key [lsort [array names figures]] {
-        lassign [split $key ,] side clock
-        write_figure $view insertion_$side $clock $clock rise $figures($key)
+        lassign [split $key ,] side clock transition
+        write_figure insertion_$side $clock $clock $transition $figures($key)
     }
 }
 
-proc all_figures {view} {
-    input_figures $view
-    output_figures $view
-    insertion_figures $view
-    utl::info FLW 982 "Port timing of the $view view written."
-}
-
 # ==============================================================================
-# Views
+# Block with the SDC's derates, drivers left out and loads kept
 # ==============================================================================
 
-# The SDC's derates, drivers and loads
-all_figures derated
-
-# Without on-chip variation derates, as the model writer takes them
-unset_timing_derate
-all_figures ideal
-
+input_figures
+output_figures
+insertion_figures
 close $figures
+utl::info FLW 982 "Port timing of the block written."

@@ -138,6 +138,6 @@ says    = "FAIL  lef_keepout"
 [[fault]]
 name    = "liberty_arc"
 build   = "python3 tests/faults/liberty_arc.py"
-command = "python3 scripts/compare_liberty.py --odb build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb --liberty build/handoff/gsq_132mhz_base/gsq_top_slow.lib --spef build/handoff/gsq_132mhz_base/gsq_top_slow.spef --sdc flow/constraints/gsq_func.sdc --corner slow --period 7.575 --threads 2 --out build/liberty-fault"
+command = "python3 scripts/compare_liberty.py --odb build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb --max-liberty build/handoff/gsq_132mhz_base/gsq_top_slow_max.lib --min-liberty build/handoff/gsq_132mhz_base/gsq_top_slow_min.lib --spef build/handoff/gsq_132mhz_base/gsq_top_slow.spef --sdc flow/constraints/gsq_func.sdc --corner slow --period 7.575 --threads 2 --out build/liberty-fault"
 says    = "FAIL  setup"
 needs   = ["build/flow/results/ihp-sg13g2/gsq/closed/6_final.odb", "build/handoff/gsq_132mhz_base/gsq_top_slow.spef"]
