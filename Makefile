@@ -463,6 +463,11 @@ signoff-137:
 # Continuous integration
 # ==============================================================================
 
+# Release 1.1's checks make its copy of the sources first. Within ci the copy
+# is made once before the lanes start, and R11_COPY is emptied, so that no
+# lane deletes the copy while another lane reads it.
+R11_COPY ?= r11-source
+
 # The flow through global placement, held to the floorplan and scan targets.
 # A failing item passes only while signoff/pending lists it as floorplan_NAME.
 .PHONY: ci-flow
@@ -484,7 +489,7 @@ model-test:
 bench:
 	signoff run signoff/gsq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
-bench-r11: r11-source
+bench-r11: $(R11_COPY)
 	signoff run signoff/gsq_r11.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-r11
 
 # Mutants of release 1.1's ERROR response. The default draw holds none of
@@ -504,7 +509,7 @@ mutants-r11: r11-source
 xcheck:
 	scripts/run_xcheck.sh
 
-xcheck-r11: r11-source
+xcheck-r11: $(R11_COPY)
 	XCHECK_OUT=build/xcheck-r11 GSQ_DESIGN=$(R11_DESIGN) scripts/run_xcheck.sh
 
 # Bench runs with the parser latency and crossing-data assertions bound
@@ -512,7 +517,7 @@ xcheck-r11: r11-source
 parser-sva:
 	scripts/run_parser_sva.sh
 
-parser-sva-r11: r11-source
+parser-sva-r11: $(R11_COPY)
 	PARSER_SVA_OUT=build/parser_sva_r11 GSQ_DESIGN=$(R11_DESIGN) scripts/run_parser_sva.sh
 
 # Scan shift through every chain of the newest database, or of SCAN_DATABASE
@@ -523,8 +528,62 @@ scan-shift:
 # Constraints and taps of the globally placed design in every mode and corner
 .PHONY: ci-early
 ci-early: ci-flow
-	signoff run signoff/gsq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
+	signoff run signoff/gsq.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci-early
 
-# Test command of the README
-.PHONY: ci
-ci: model-test bench bench-r11 xcheck xcheck-r11 parser-sva parser-sva-r11 ci-early
+# Test command of the README. Its targets run in two lanes side by side. The
+# wide lane runs the flow and both function runs at four threads, one after
+# another, and the narrow lane runs the small checks at one thread, so ci
+# holds five threads. Each target writes build/ci/TARGET.log and its verdict,
+# every target runs whatever the others give, and the summary prints the
+# last lines of each failing log. A verdict that is missing fails.
+CI_LOGS   := build/ci
+CI_WIDE   := ci-early bench bench-r11
+CI_NARROW := model-test xcheck xcheck-r11 parser-sva parser-sva-r11
+
+# One lane: $(1) targets, $(2) settings
+define ci_lane
+	@status=0; \
+	for target in $(1); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -j1 $$target R11_COPY= $(2) > $(CI_LOGS)/$$target.log 2>&1; then \
+	        verdict=PASS; \
+	    else \
+	        verdict=FAIL; \
+	        status=1; \
+	    fi; \
+	    echo "$$verdict $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$target.status; \
+	    echo "ci: $$target $$(cat $(CI_LOGS)/$$target.status)"; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: ci ci-wide ci-narrow
+ci-wide:
+	$(call ci_lane,$(CI_WIDE),NUM_CORES=4)
+
+ci-narrow:
+	$(call ci_lane,$(CI_NARROW),PARSER_SVA_JOBS=1)
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory r11-source > $(CI_LOGS)/r11-source.log 2>&1 || \
+	    { cat $(CI_LOGS)/r11-source.log; echo "make ci: FAILED"; exit 1; }
+	@$(MAKE) --no-print-directory ci-wide & wide=$$!; \
+	$(MAKE) --no-print-directory ci-narrow; \
+	status=$$?; \
+	wait $$wide || status=1; \
+	echo "make ci: targets"; \
+	for target in $(CI_WIDE) $(CI_NARROW); do \
+	    verdict=$$(cat $(CI_LOGS)/$$target.status 2> /dev/null || echo MISSING); \
+	    printf "  %-16s %s\n" $$target "$$verdict"; \
+	    case "$$verdict" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
+	for target in $(CI_WIDE) $(CI_NARROW); do \
+	    if ! grep -q "^PASS" $(CI_LOGS)/$$target.status 2> /dev/null; then \
+	        echo "==== $$target: last 40 lines of $(CI_LOGS)/$$target.log"; \
+	        tail -n 40 $(CI_LOGS)/$$target.log 2> /dev/null; \
+	    fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make ci: FAILED"; exit 1; fi; \
+	echo "make ci: PASSED"

@@ -46,8 +46,11 @@ print(' '.join(sys.argv[1] if f.endswith('/gsq_parser_sva.sv') else f for f in f
 " "$checker" "$design")
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 
+# The model is compiled without optimization. The bench's main initial block
+# becomes one C++ function of about 8 MB, which takes the compiler minutes at
+# -O1, while the twelve runs take about ten seconds together unoptimized.
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL --top-module gsq_tb -Mdir "$out/obj" -o gsq_tb -j "$jobs" -CFLAGS -O1 \
+    -DFUNCTIONAL --top-module gsq_tb -Mdir "$out/obj" -o gsq_tb -j "$jobs" -CFLAGS -O0 \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
