@@ -358,3 +358,114 @@ patched RTL and found them as specified. Its findings are listed below.
      - ``make signoff`` runs the scan shift on each changed database with
        its own chain report, and the four-state check on the patched RTL.
      - Run 025: SCAN PASS with chain 7 at 149 flops, XCHECK PASS.
+
+4. Review of the clock and power plan of release 1.2
+====================================================
+
+The diagnosis of the base's power and the plan of release 1.2 (record 027,
+sections 1 to 4, as first written) were reviewed against the statement of
+work alone, before the first implementation. The review checked the plan's
+arithmetic, the kit's Liberty figures and the tree builder's options, and
+read no run data. Its findings are listed below, with the change that each
+brought and the trial or run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Every trial widened the spread, and the plan balances again on the
+       placement estimate, which record 021 names as a cause. The spread
+       grew by about 0.29 ns from the placement estimate to sign-off, so
+       0.40 ns at sign-off needs about 0.11 ns at the estimate.
+     - high
+     - The slow corner's estimates of the clock reports carry the wire
+       scaling of the repairing stages. The subtrees are balanced in two
+       passes after the tree and once more on the global-route estimate,
+       where chain cells are added or taken out.
+     - Trials C4 and C5 (record 027, section 5), and the clock check of
+       the implementation run on the sign-off extraction.
+   * - P2
+     - The 105 ps sizing target had no measured gap to the extraction, and
+       no command of the tree builder holds a slew target.
+     - high
+     - The gap was measured on run 026: the clock pins' slew at sign-off
+       reads at most 1.14 times the placement estimate at the 99th
+       percentile and 1.24 times the global-route estimate. The targets
+       are 130 ps after the tree and 120 ps at global route, held by
+       scripted sizing in both stages.
+     - Record 027, section 6. Trial C5: no clock pin over 150 ps at the
+       placement estimate.
+   * - P3
+     - Sizing down raised the insertion delay from 2.22 to 3.07 ns, which
+       costs the enable paths of the clock gates and the derated
+       non-common clock paths.
+     - medium
+     - The tree is built of ``sg13g2_buf_4`` and only ever sized up. No
+       stage is ``sg13g2_buf_2`` except the balance chains.
+     - Trials C4 and C5: setup +0.208 and +0.162 ns after the tree
+       against +0.153 ns for run 026's base.
+   * - P4
+     - Nothing checks the 137.5 MHz ECO's headroom or the ECO revision's
+       power.
+     - medium
+     - The power recovery step, which took slack at 7.273 ns, is left out.
+       The ECO revision's power is measured by sign-off.
+     - The implementation run's ECO round and its sign-off.
+   * - P5
+     - The SRAM chain saving was counted inside trial B1's sizing too, and
+       B1 also widened the leaves.
+     - low
+     - The savings are taken from trials that carry one set of changes
+       each, and from sign-off's power of the implementation.
+     - Record 027, section 5.
+   * - P6
+     - The balance chains cost 0.35 to 0.7 mW, not 0.1 mW.
+     - medium
+     - Counted as a cost. The chains are ``sg13g2_buf_2``.
+     - Trial C5: 95 chain cells after the tree.
+   * - P7
+     - Hold at the fast corner and in shift mode is not assessed, and a
+       tree balanced at the slow corner drifts at the fast one.
+     - medium
+     - Hold is repaired again after the balance at global route.
+     - The implementation run's sign-off hold at every corner in both
+       modes.
+   * - P8
+     - The 0.3 mW from smaller placement margins assumes that every buffer
+       not needed for fanout goes.
+     - low
+     - The placement buffers come from timing-driven global placement,
+       which the margins of the resize step do not reach.
+     - Trial C1: 4,515 placement buffers, as in run 026.
+   * - P9
+     - Power recovery has no trial behind it.
+     - medium
+     - Tried in trial C1 at global route, judged at 7.273 ns: 995 cells
+       downsized, and the logic's estimate moved by 0.02 mW. The step is
+       left out.
+     - Record 027, section 5.
+   * - P10
+     - The stage table counts 1,121 or more gated registers at stage 11 or
+       deeper, against the text, and leaves out the ``hclk`` tree.
+     - low
+     - The text is corrected. The clock check reads every ``hclk`` pin
+       too.
+     - Record 027, section 2.2. The clock check on every revision.
+   * - P11
+     - The port budgets count from the mean arrival, and the ``rast_ready``
+       path into ``u_parser`` is left open.
+     - medium
+     - Judged on the implementation's port paths.
+     - The implementation run's sign-off timing at both grades.
+   * - P12
+     - The shortfall is sent to the pending list before any attempt.
+     - medium
+     - The plan names further levers and tries them: clock gates inserted
+       by synthesis (trial G).
+     - Record 027, section 5.

@@ -1356,10 +1356,37 @@ only what routing and extraction move.
 
 The trees are built after placement, one for ``clk_core`` and one for
 ``hclk``. Liberty's fanout limit of 8 binds them, so each leaf buffer drives
-at most eight registers within a cluster of 60 um, and the trunk buffers,
-all ``sg13g2_buf_8``, stand at most 200 um apart. The trees' nets carry no
+at most eight registers within a cluster of 80 um. The trees are built of
+``sg13g2_buf_4``, with trunk buffers at most 200 um apart below an
+``sg13g2_buf_8`` root, and no dummy loads. The trees' nets carry no
 non-default rule. The clock gates of section 11 are sinks of the
-``clk_core`` tree, and each gated net gets a subtree of its own.
+``clk_core`` tree, and each gated net gets a subtree of its own. Each clock
+port drives one buffer placed beside its pin, clear of the macros, and that
+buffer drives the tree. Without it the ``clk_core`` port drove 640 um of
+wire to the tree's root and read 0.22 ns of slew at the slow corner.
+
+After the tree is built, its steps run in the order below.
+
+#. A clock gate's registers on the far side of the S2 row from most of its
+   registers get leaves of their own under a root buffer at the row's
+   opening, so that no gated branch crosses the row.
+#. A register far from its leaf moves to a nearer leaf of the same root and
+   depth, and a leaf buffer far from its registers moves to them.
+#. Each tree buffer is sized up, one size at a time from the deepest stage,
+   until its output slew at the slow corner stays within 130 ps at the
+   placement estimate. The sign-off slew read at most 1.14 times this
+   estimate at the 99th percentile of run 026's clock pins, so 130 ps keeps
+   the limit of section 15.8.
+#. The subtrees below each clock gate and channel root, and the ungated
+   registers of the main tree, are balanced to the latest subtree's mean
+   arrival at the slow corner. An early subtree gets a chain of
+   ``sg13g2_buf_2`` ahead of its entry, in two passes of up to twelve cells.
+#. The SRAM clock chains are built, as given below.
+#. Setup and hold are repaired.
+
+At global route, every tree buffer whose slew passes 120 ps at the
+global-route estimate is sized up again. Run 026 read at most 1.24 times
+that estimate at sign-off.
 
 The macro rows divide the core into bands, and the vertical routing layers,
 Metal2 and Metal4, do not cross a macro. A branch that reaches a band
@@ -1379,7 +1406,7 @@ channel S       in the opening between the two S2      ungated registers
 ==============  =====================================  ======================
 
 The eight SRAM clock pins leave the ``clk_core`` net before the tree is
-built. Each is then driven by a chain of its own, one buffer every 250 um,
+built. Each is then driven by a chain of ``sg13g2_buf_4``, one every 250 um,
 from the tree buffer whose arrival comes nearest to 0.70 ns before the
 registers' mean arrival at the slow corner. The lead goes to the SRAM read
 path, the tightest path of most macros, and clears the SRAM input hold time

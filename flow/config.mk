@@ -63,6 +63,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 7273
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# The gated variant gives each enable that is shared by 16 registers or more
+# on a clock port a clock gate of synthesis (synth_clock_gates.tcl)
+GSQ_CLOCK_GATE_MIN ?= 16
+ifeq ($(FLOW_VARIANT),gated)
+  export SYNTH_SCRIPT         = $(FLOW_ROOT)/synth_clock_gates.tcl
+  export GSQ_CLOCK_GATE_MIN
+  export GSQ_CLOCK_GATE_PORTS = clk_core hclk
+endif
+
 # ==============================================================================
 # Floorplan
 # ==============================================================================
@@ -114,30 +123,42 @@ export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN  = 0.15
 export TNS_END_PERCENT    = 100
 
-# Slew and capacitance are repaired against estimated wires, which read up to
-# a third below the sign-off extraction on long nets, so both keep 30% spare
-# (50% at global route, in its hook)
-export SLEW_MARGIN = 30
-export CAP_MARGIN  = 30
+# Slew and capacitance keep 10% spare at placement. Its wire estimate is
+# already scaled to the sign-off extraction (wire_rc.tcl), and the repair at
+# global route keeps the 40% that the extraction gap needs (grt_pre.tcl), so
+# placement buffers only what that repair would buffer too.
+export SLEW_MARGIN ?= 10
+export CAP_MARGIN  ?= 10
 
 # ==============================================================================
 # Clock tree
 # ==============================================================================
 
-# Liberty's fanout limit of 8 binds the tree: eight sinks a leaf at most, and
-# trunk buffers every 200 um. Obstruction-aware buffer placement pulled leaf
-# buffers hundreds of microns from their registers beside the SRAM rows, so
-# it is off and the legalizer moves buffers off the macros. The tree's nets
-# get no non-default rule: with one, timing repair at global route crashed
-# (signal 11) right after the router dropped the rule on clk_core to ease
-# congestion. CTS_ARGS replaces every stock flag, so all are given.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                  -distance_between_buffers 200 -buf_list sg13g2_buf_8 \
-                  -no_obstruction_aware -apply_ndr none
+# Liberty's fanout limit of 8 binds the tree: eight sinks a leaf at most,
+# within 80 um, and trunk buffers every 200 um. The tree is built of
+# sg13g2_buf_4 below an sg13g2_buf_8 root, and cts_post.tcl sizes a stage up
+# only where its slew needs it. No dummy loads are added. Obstruction-aware
+# buffer placement pulled leaf buffers hundreds of microns from their
+# registers beside the SRAM rows, so it is off and the legalizer moves
+# buffers off the macros. The tree's nets get no non-default rule: with one,
+# timing repair at global route crashed (signal 11) right after the router
+# dropped the rule on clk_core to ease congestion. CTS_ARGS replaces every
+# stock flag, so all are given.
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets \
+                   -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+                   -distance_between_buffers 200 -buf_list sg13g2_buf_4 \
+                   -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+                   -dont_use_dummy_load -no_obstruction_aware -apply_ndr none
 
 # The SRAM clock pins leave the tree before it is built and join it after
 export PRE_CTS_TCL  = $(FLOW_ROOT)/cts_pre.tcl
+
+# Slew targets of the clock buffers at the slow corner (ns). Against run
+# 026's sign-off extraction, the 99th percentile of the clock pins' slew read
+# 1.14 times the placement estimate, and the largest 1.24 times the
+# global-route estimate: the 150 ps limit over each ratio.
+export GSQ_CLOCK_SLEW_TARGET     ?= 0.130
+export GSQ_CLOCK_SLEW_TARGET_GRT ?= 0.120
 
 # SRAM clock lead over the registers' mean arrival, slow corner (ns)
 export GSQ_SRAM_CLOCK_LEAD = 0.70

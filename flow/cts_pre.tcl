@@ -121,6 +121,15 @@ if {$opening_east <= $opening_west} {
     utl::error FLW 967 "Channel S: no opening found in the macro row at y = [expr {$row_bottom / [$block getDbUnitsPerMicron]}] um"
 }
 
+# The row and its opening, for the gated registers' leaves in cts_post.tcl
+set row_top $row_bottom
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $row_bottom} {
+        set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+}
+set ::gsq_s2_row [list $row_bottom $row_top $opening_west $opening_east $south_top]
+
 set south_net [odb::dbNet_create $block clk_core_channel_s]
 $south_net setSigType CLOCK
 set south_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] channel_s_clock_root]

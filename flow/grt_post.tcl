@@ -1,6 +1,75 @@
 # ==============================================================================
 # grt_post.tcl
-# Overflow gate and timing after global routing
+# Clock slew, overflow gate and timing after global routing
+# ==============================================================================
+
+# ==============================================================================
+# Clock slew at the routed estimate
+# ==============================================================================
+
+# The tree's stages were sized on the placement estimate. Against the
+# sign-off extraction of run 026, the clock pins' slew read at most 1.24
+# times the global-route estimate, and up to 3.6 times the placement
+# estimate where a branch detours round a macro. Every tree buffer whose
+# slew at the global-route estimate passes GSQ_CLOCK_SLEW_TARGET_GRT, the
+# 150 ps limit over 1.24, is therefore sized up a step until none does.
+set ::clock_tree_built 1
+source $::env(GSQ_SDC)
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set size_masters {}
+foreach name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    lappend size_masters [[ord::get_db] findMaster $name]
+}
+
+proc clock_buffers_over {limit} {
+    set over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+            }
+        }
+        if {$driver ne "" && $worst > $limit && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            lappend over $driver
+        }
+    }
+    return $over
+}
+
+global_route -start_incremental
+set resized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach inst [clock_buffers_over $::env(GSQ_CLOCK_SLEW_TARGET_GRT)] {
+        set index [lsearch $size_masters [$inst getMaster]]
+        if {$index + 1 < [llength $size_masters]} {
+            replace_cell [$inst getName] [[lindex $size_masters [expr {max($index, -1) + 1}]] getName]
+            incr changed
+        }
+    }
+    incr resized $changed
+    if {!$changed} {
+        break
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_slew.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_slew.rpt
+set remaining [llength [clock_buffers_over 0.150]]
+utl::info FLW 977 "Clock slew at global route: $resized tree buffers sized up, $remaining clock nets over 150 ps."
+
+# ==============================================================================
+# Overflow gate
 # ==============================================================================
 
 # The router writes a congestion report only where demand passes capacity
@@ -23,6 +92,10 @@ foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPOR
 if {[llength $overflowed]} {
     utl::error FLW 971 "Global route overflow in [join $overflowed {, }]; detailed routing is not started."
 }
+
+# ==============================================================================
+# Setup gate
+# ==============================================================================
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -9,11 +9,17 @@ set stage $::env(GSQ_STAGE)
 set libraries(slow) $::env(SLOW_LIB_FILES)
 set libraries(fast) $::env(FAST_LIB_FILES)
 set libraries(typ)  $::env(TYP_LIB_FILES)
+define_corners $corner
 foreach library $libraries($corner) {
-    read_liberty $library
+    read_liberty -corner $corner $library
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The slow corner's estimates carry the wire scaling of the repairing stages
+if {$corner eq "slow"} {
+    source $::env(FLOW_ROOT)/wire_rc.tcl
+}
 
 set ::clock_tree_built 1
 source $::env(GSQ_SDC)
