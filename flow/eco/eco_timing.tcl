@@ -51,10 +51,12 @@ set block [ord::get_db_block]
 # find what the round changes
 set base_masters {}
 set base_places {}
+set base_orients {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set base_masters $name [[$inst getMaster] getName]
     dict set base_places $name [$inst getLocation]
+    dict set base_orients $name [$inst getOrient]
 }
 
 proc net_pins {net} {
@@ -85,6 +87,18 @@ foreach inst [$block getInsts] {
 }
 set cap [expr {int(0.04 * $standard_cells)}]
 utl::info FLW 1001 "ECO cap: $cap of $standard_cells standard-cell instances."
+
+# ==============================================================================
+# Clock arrival trim
+# ==============================================================================
+
+# The closing round trims the clock arrivals on the extraction before the
+# clock network is held (clock_trim.tcl). Other rounds leave the tree alone.
+remove_fillers
+global_route -start_incremental
+if {[info exists ::env(GSQ_ECO_TRIM_WINDOW)] && $::env(GSQ_ECO_TRIM_WINDOW) ne ""} {
+    source $::env(FLOW_ROOT)/eco/clock_trim.tcl
+}
 
 # ==============================================================================
 # Clock network held
@@ -122,9 +136,6 @@ utl::info FLW 1002 "Held: [llength $held_nets] clock nets and the [dict size $he
 # ==============================================================================
 # Repair
 # ==============================================================================
-
-remove_fillers
-global_route -start_incremental
 
 # The repair times with the sign-off extraction, so its margins cover only
 # the changed nets, whose global routes can detour once detailed. Setup keeps
@@ -223,8 +234,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# A resized cell that legalization moved gets its start master and place
-# back, because the revision keeps every start cell where it was. Its nets
+# A resized cell that legalization moved gets its start master, place and
+# orientation back, because the revision keeps every start cell where it
+# was. Without the orientation, a cell that legalization had flipped came
+# back with its supply pins on the wrong rails (PSM-0039 in run 029). Its nets
 # are still rerouted, since the repair may have taken their wires.
 set undone {}
 foreach name $resized {
@@ -232,6 +245,7 @@ foreach name $resized {
     if {[dict get $base_places $name] ne [$inst getLocation]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $base_masters $name]]
         $inst setLocation {*}[dict get $base_places $name]
+        $inst setOrient [dict get $base_orients $name]
         lappend undone $name
     }
 }
