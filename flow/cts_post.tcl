@@ -274,7 +274,10 @@ foreach gate [$block getInsts] {
     lappend split_gates [$gate getName]
 }
 
-# Tree buffers without loads, then tree buffers whose loads lie across the row
+# Tree buffers without loads, then tree buffers whose loads lie across the
+# row. The clock port buffers stay beside their pins: in run 029 this step
+# moved the clk_core port buffer 420 um from its pin, and the port read
+# 0.171 ns of slew at the slow corner.
 set removed 0
 set pruning 1
 while {$pruning} {
@@ -306,7 +309,7 @@ set relocated 0
 for {set pass 0} {$pass < 10} {incr pass} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match *_port_buffer [$inst getName]]} {
             continue
         }
         set output [[$inst findITerm X] getNet]

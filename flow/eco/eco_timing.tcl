@@ -239,14 +239,48 @@ foreach inst $locked {
 # was. Without the orientation, a cell that legalization had flipped came
 # back with its supply pins on the wrong rails (PSM-0039 in run 029). Its nets
 # are still rerouted, since the repair may have taken their wires.
+proc undo_resize {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $::gsq_base_masters $name]]
+    $inst setLocation {*}[dict get $::gsq_base_places $name]
+    $inst setOrient [dict get $::gsq_base_orients $name]
+}
+
+proc boxes_overlap {first second} {
+    return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+                  && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+
+set ::gsq_base_masters $base_masters
+set ::gsq_base_places $base_places
+set ::gsq_base_orients $base_orients
 set undone {}
 foreach name $resized {
     set inst [$block findInst $name]
     if {[dict get $base_places $name] ne [$inst getLocation]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $base_masters $name]]
-        $inst setLocation {*}[dict get $base_places $name]
-        $inst setOrient [dict get $base_orients $name]
+        undo_resize $name
         lappend undone $name
+    }
+}
+
+# A resized cell that stayed in place but grew over an undone cell's place
+# is undone too, since the locked legalization below cannot move it
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach name $resized {
+        if {[lsearch -exact $undone $name] >= 0} {
+            continue
+        }
+        set box [[$block findInst $name] getBBox]
+        foreach other $undone {
+            if {[boxes_overlap $box [[$block findInst $other] getBBox]]} {
+                undo_resize $name
+                lappend undone $name
+                set grown 1
+                break
+            }
+        }
     }
 }
 if {$undone ne {}} {
