@@ -19,7 +19,9 @@ ROUND_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
              WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 # One round: $(1) start variant, $(2) round variant, $(3) period, $(4) SPEF
-# folder, $(5) clock trim window in ns (empty: the tree is left alone)
+# folder, $(5) clock trim window in ns. The closing round gives a window and
+# may move resized cells; the ECO round gives none, leaves the tree alone
+# and keeps every start cell in place.
 define timing_round
 	test -f "$(ROUNDS)/$(1)/6_final.odb" || \
 	    { echo "round: no routed database at $(ROUNDS)/$(1)/6_final.odb"; exit 1; }
@@ -31,7 +33,8 @@ define timing_round
 	    { echo "round: the SPEF under $(4) is older than $(1)"; exit 1; }; \
 	$(ROUND_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_timing.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_timing GSQ_ECO_BASE=$(ROUNDS)/$(1) GSQ_CORE_PERIOD=$(3) \
-	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast GSQ_ECO_TRIM_WINDOW=$(5)
+	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast GSQ_ECO_TRIM_WINDOW=$(5) \
+	    GSQ_ECO_KEEP_PLACES=$(if $(5),0,1)
 	$(ROUND_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
 	cp $(ROUNDS)/$(2)/6_1_fill.sdc $(ROUNDS)/$(2)/6_final.sdc
 	openroad -python -exit scripts/check_eco_cap.py $(ROUNDS)/$(1)/6_final.odb $(ROUNDS)/$(2)/6_final.odb
@@ -93,7 +96,8 @@ define metal_round
 	    { echo "metal: the SPEF under $(3) is older than $(1)"; exit 1; }; \
 	$(ROUND_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_metal.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_metal GSQ_ECO_BASE=$(ROUNDS)/$(1) \
-	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast GSQ_ECO_TRIM_WINDOW=$(5) GSQ_SCAN_REPORT=$(BASE_CHAINS) \
+	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast GSQ_ECO_TRIM_WINDOW=$(5) \
+	    GSQ_ECO_KEEP_PLACES=$(if $(5),0,1) GSQ_SCAN_REPORT=$(BASE_CHAINS) \
 	    GSQ_SPARE_PATTERN='$(SPARE_PATTERN)' GSQ_METAL_SCAN=$(METAL_SCAN)
 	$(ROUND_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
 	cp $(ROUNDS)/$(2)/6_1_fill.sdc $(ROUNDS)/$(2)/6_final.sdc

@@ -254,10 +254,14 @@ proc boxes_overlap {first second} {
 set ::gsq_base_masters $base_masters
 set ::gsq_base_places $base_places
 set ::gsq_base_orients $base_orients
+# The closing round makes the base, whose cells no later check holds in
+# place, so it keeps a resize that legalization moved (GSQ_ECO_KEEP_PLACES
+# is 0 there). The ECO round keeps every start cell where it was.
+set keep_places [expr {![info exists ::env(GSQ_ECO_KEEP_PLACES)] || $::env(GSQ_ECO_KEEP_PLACES)}]
 set undone {}
 foreach name $resized {
     set inst [$block findInst $name]
-    if {[dict get $base_places $name] ne [$inst getLocation]} {
+    if {$keep_places && [dict get $base_places $name] ne [$inst getLocation]} {
         undo_resize $name
         lappend undone $name
     }
@@ -313,7 +317,7 @@ foreach name $resized {
 set resized $kept
 set touched [expr {[llength $added] + [llength $resized] + $removed}]
 utl::info FLW 1003 "ECO repair: [llength $added] added, [llength $resized] resized ($moved of them moved), $removed removed, $touched touched of $cap."
-if {$moved} {
+if {$moved && $keep_places} {
     utl::error FLW 1009 "ECO repair moved $moved resized cells; the round is not routed."
 }
 if {$touched > $cap} {
