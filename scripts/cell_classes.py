@@ -85,6 +85,12 @@ LOG_PATTERN = re.compile(
 # New instance names, first match wins. The flow's own hooks name their cells
 # (ties.tcl, scan_stitch.tcl, cts_post.tcl); the others are the tools' names.
 NAME_CLASSES = [
+    (r"_balance\d+_\d+$",                   "clock balance chains (cts_post.tcl)"),
+    (r"_trim_\d+$",                         "clock trim chains (clock_trim.tcl)"),
+    (r"_port_buffer$",                      "clock port buffers (cts_post.tcl)"),
+    (r"_(north|south)_(clock_root|leaf_\d+|level\d+_\d+)$",
+                                            "S2-row clock roots and leaves (cts_post.tcl)"),
+    (r"^spare_",                            "spare cells (spares.tcl)"),
     (r"^tie_(low|high)_\d+$",               "tie cells (shared, ties.tcl)"),
     (r"^input\d+$",                         "port buffers, input (buffer_ports)"),
     (r"^output\d+$",                        "port buffers, output (buffer_ports)"),

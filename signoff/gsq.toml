@@ -24,11 +24,13 @@ gds   = "build/flow/results/ihp-sg13g2/gsq/$stage/6_final.gds"
 # ==============================================================================
 
 # The closing round repairs the last misses of the routed base on its
-# sign-off extraction, by resizing and buffering only
+# sign-off extraction, by resizing and buffering, and trims the clock
+# arrivals there (flow/eco/clock_trim.tcl), so the clock tree and the place
+# of a resized cell may change
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/gsq/base/6_final.odb"
-keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "closing round of the routed base at 132 MHz, with function unchanged"
+keep   = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "closing round of the routed base at 132 MHz, with function unchanged; it trims the clock arrivals on the extraction and may move the cells it resizes"
 
 # ==============================================================================
 # Modes
