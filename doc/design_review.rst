@@ -388,8 +388,10 @@ brought and the trial or run that settles it.
        scaling of the repairing stages. The subtrees are balanced in two
        passes after the tree and once more on the global-route estimate,
        where chain cells are added or taken out.
-     - Trials C4 and C5 (record 027, section 5), and the clock check of
-       the implementation run on the sign-off extraction.
+     - Trials C4 and C5 (record 027, section 5). Run 029: 0.574 ns on the
+       routed base at sign-off, where 99% of the registers lay within
+       0.40 ns, so the closing round now trims the arrivals on the
+       extraction: 0.344 ns, which passes ``make clock-check``.
    * - P2
      - The 105 ps sizing target had no measured gap to the extraction, and
        no command of the tree builder holds a slew target.
@@ -409,14 +411,17 @@ brought and the trial or run that settles it.
      - The tree is built of ``sg13g2_buf_4`` and only ever sized up. No
        stage is ``sg13g2_buf_2`` except the balance chains.
      - Trials C4 and C5: setup +0.208 and +0.162 ns after the tree
-       against +0.153 ns for run 026's base.
+       against +0.153 ns for run 026's base. Run 029: latency 2.935 ns
+       against 2.198 ns, and setup at 7.575 ns +0.030 ns against +0.374 ns,
+       on the port path of P11. Open.
    * - P4
      - Nothing checks the 137.5 MHz ECO's headroom or the ECO revision's
        power.
      - medium
      - The power recovery step, which took slack at 7.273 ns, is left out.
        The ECO revision's power is measured by sign-off.
-     - The implementation run's ECO round and its sign-off.
+     - Run 029: the ECO round undid 38 resizes that legalization had
+       moved and stopped, so the 137.5 MHz revisions were not made. Open.
    * - P5
      - The SRAM chain saving was counted inside trial B1's sizing too, and
        B1 also widened the leaves.
@@ -428,14 +433,15 @@ brought and the trial or run that settles it.
      - The balance chains cost 0.35 to 0.7 mW, not 0.1 mW.
      - medium
      - Counted as a cost. The chains are ``sg13g2_buf_2``.
-     - Trial C5: 95 chain cells after the tree.
+     - Trial C5: 95 chain cells after the tree. Run 029: about 0.3 mW of
+       sign-off's power in balance and trim chains.
    * - P7
      - Hold at the fast corner and in shift mode is not assessed, and a
        tree balanced at the slow corner drifts at the fast one.
      - medium
      - Hold is repaired again after the balance at global route.
-     - The implementation run's sign-off hold at every corner in both
-       modes.
+     - Run 029: hold +0.045 ns at the fast corner in both modes, 1,114
+       hold buffers against 889.
    * - P8
      - The 0.3 mW from smaller placement margins assumes that every buffer
        not needed for fanout goes.
@@ -449,7 +455,7 @@ brought and the trial or run that settles it.
      - Tried in trial C1 at global route, judged at 7.273 ns: 995 cells
        downsized, and the logic's estimate moved by 0.02 mW. The step is
        left out.
-     - Record 027, section 5.
+     - Record 027, section 5. Run 029's sign-off: 406.7 pJ against 383 pJ.
    * - P10
      - The stage table counts 1,121 or more gated registers at stage 11 or
        deeper, against the text, and leaves out the ``hclk`` tree.
@@ -462,7 +468,9 @@ brought and the trial or run that settles it.
        path into ``u_parser`` is left open.
      - medium
      - Judged on the implementation's port paths.
-     - The implementation run's sign-off timing at both grades.
+     - Run 029: the worst setup path at 7.575 ns runs from ``rast_ready``
+       into ``u_parser.track_count[3]``, whose clock arrives 0.26 ns before
+       the register mean, through a gate that drives 257 fF. Open.
    * - P12
      - The shortfall is sent to the pending list before any attempt.
      - medium
