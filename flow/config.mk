@@ -63,10 +63,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7273
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# The gated variant gives each enable that is shared by 16 registers or more
-# on a clock port a clock gate of synthesis (synth_clock_gates.tcl)
-GSQ_CLOCK_GATE_MIN ?= 16
-ifeq ($(FLOW_VARIANT),gated)
+# Clock gates of synthesis on each enable that is shared by 16 registers or
+# more on a clock port (synth_clock_gates.tcl): the gated variant, or any
+# variant with GSQ_SYNTH_CLOCK_GATES=1 (run 030 built its base so)
+GSQ_CLOCK_GATE_MIN    ?= 16
+GSQ_SYNTH_CLOCK_GATES ?= 0
+ifneq ($(filter gated,$(FLOW_VARIANT))$(filter 1,$(GSQ_SYNTH_CLOCK_GATES)),)
   export SYNTH_SCRIPT         = $(FLOW_ROOT)/synth_clock_gates.tcl
   export GSQ_CLOCK_GATE_MIN
   export GSQ_CLOCK_GATE_PORTS = clk_core hclk

@@ -99,8 +99,11 @@ clock gates                         23      0.07
 * Setup at 7.575 ns fell from +0.374 to +0.030 ns. The worst path runs from
   ``rast_ready`` through an ``sg13g2_nand2_2`` that drives 257 fF with
   1.36 ns of slew into ``u_parser.track_count[3]``, whose clock arrives
-  0.26 ns before the register mean that the port budget counts from. This
-  is the path that record 021 and the design review (P11) named. It leaves
+  0.26 ns before the register mean that the port budget counts from. The
+  gate stands in channel S, below the S2 row, and its load about 250 um
+  north of it, beyond the ``u_varray.u_vpos1`` macro, so the net runs round
+  the macro, which the placement estimate does not see. This is the path
+  that record 021 and the design review (P11) named. It leaves
   the ECO round 0.27 ns short of 7.273 ns on many endpoints: the round undid
   38 resizes that legalization had moved, and stopped.
 * The base's sign-off also failed on its frozen check, whose keeps still
