@@ -15,7 +15,7 @@ switched to the gated synthesis in ``flow/config.mk``, ran ``make place``,
 ``make gds``, ``make routed-spef``, ``make close`` and ``make
 signoff-base``, one after another at ``NUM_CORES=4``. The switch was a local
 change in that clone. The same switch is committed as
-``GSQ_SYNTH_CLOCK_GATES=1`` (commit after 109481a), which selects the same
+``GSQ_SYNTH_CLOCK_GATES=1`` (commit b945e36), which selects the same
 synthesis script for any variant. The closing round of 191a289 has no clock
 trim (record 029). The steps and their times are listed below.
 
