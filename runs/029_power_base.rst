@@ -36,6 +36,13 @@ The ECO round to 137.5 MHz stopped as the closing round had (DPL-0033 after
 38 undone resizes), so the 137.5 MHz base and its release 1.1 revision were
 not made, and their sign-off runs failed on the missing database.
 
+Release 1.1 was made on the new 132 MHz base by the metal round, as in
+release 1.1: 15 spares used, 43 nets rerouted, no route or antenna
+violation. Its sign-off failed only on the energy goal (53.66 mW) and on
+its record, and its frozen check passed on the base layers, ports, pins,
+pin order and outline. Its clock check read the same spread as the base,
+0.344 ns, and failed on the same two clock pins.
+
 2. Before and after
 ===================
 
