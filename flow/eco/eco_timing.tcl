@@ -237,13 +237,16 @@ foreach inst $locked {
 # A resized cell that legalization moved gets its start master, place and
 # orientation back, because the revision keeps every start cell where it
 # was. Without the orientation, a cell that legalization had flipped came
-# back with its supply pins on the wrong rails (PSM-0039 in run 029). Its nets
+# back with its supply pins on the wrong rails (PSM-0039 in run 029). The
+# orientation is set first, since setting it moves the cell's box about its
+# origin: set after the place, it left cells one row off and overlapping
+# (DPL-0033 in run 029's ECO round). Its nets
 # are still rerouted, since the repair may have taken their wires.
 proc undo_resize {name} {
     set inst [[ord::get_db_block] findInst $name]
     $inst swapMaster [[ord::get_db] findMaster [dict get $::gsq_base_masters $name]]
-    $inst setLocation {*}[dict get $::gsq_base_places $name]
     $inst setOrient [dict get $::gsq_base_orients $name]
+    $inst setLocation {*}[dict get $::gsq_base_places $name]
 }
 
 proc boxes_overlap {first second} {
