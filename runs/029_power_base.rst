@@ -29,12 +29,19 @@ abf599f      closing round, which now keeps a resize that legalization moved:
              passed, 35 instances touched
 abf599f      the rest of ``make signoff`` by hand in the same order: the base's
              sign-off and own checks, release 1.1's synthesis, then the two
-             chains with ``make -j2``
+             chains with ``make -j2``, whose 137.5 MHz chain stopped in the
+             ECO round (DPL-0033)
+ff9f131      ECO round to 137.5 MHz, then that base's sign-off and clock
+             check beside release 1.1's metal change on it and its sign-off
 ===========  ==================================================================
 
 The ECO round to 137.5 MHz stopped as the closing round had (DPL-0033 after
-38 undone resizes), so the 137.5 MHz base and its release 1.1 revision were
-not made, and their sign-off runs failed on the missing database.
+38 undone resizes), and the two 137.5 MHz sign-off runs of ``make -j2``
+failed on the missing database. The cause was the order in which the undo
+set a cell's orientation and place (commit ff9f131). The ECO round then
+ran again from ff9f131 in the same clone: 32 instances touched of 1,516,
+148 nets rerouted, no route violation. The 137.5 MHz base's sign-off and
+release 1.1's metal change on it followed, by hand, side by side.
 
 Release 1.1 was made on the new 132 MHz base by the metal round, as in
 release 1.1: 15 spares used, 43 nets rerouted, no route or antenna
@@ -69,7 +76,8 @@ clock skew (sign-off)                  0.818 ns         0.327 ns
 port skew (sign-off)                   0.170 ns         0.191 ns
 setup, 7.575 ns                        +0.374 ns        +0.030 ns
 hold, every corner                     +0.052 ns        +0.045 ns
-setup, 7.273 ns                        +0.075 ns        not made
+setup, 7.273 ns                        +0.075 ns        -0.146 ns
+energy at 7.273 ns                     425.7 pJ         406.2 pJ
 =====================================  ===============  ===============
 
 The power by cell class is given below for run 029, from the same table as
@@ -110,9 +118,11 @@ clock gates                         23      0.07
   gate stands in channel S, below the S2 row, and its load about 250 um
   north of it, beyond the ``u_varray.u_vpos1`` macro, so the net runs round
   the macro, which the placement estimate does not see. This is the path
-  that record 021 and the design review (P11) named. It leaves
-  the ECO round 0.27 ns short of 7.273 ns on many endpoints: the round undid
-  38 resizes that legalization had moved, and stopped.
+  that record 021 and the design review (P11) named. At 7.273 ns the ECO
+  round could not close it: the 137.5 MHz base misses setup by 0.146 ns on
+  73 endpoints, all behind ``rast_ready``, and its sign-off failed on slack,
+  on the energy goal (55.85 mW, 406.2 pJ) and on its record. Its hold is
+  +0.064 ns and its frozen check passed.
 * The base's sign-off also failed on its frozen check, whose keeps still
   held the closing round to the routed base's clock tree and placement. The
   keeps were narrowed in commit 6aba8f6, and the frozen check then passed
@@ -125,7 +135,9 @@ clock gates                         23      0.07
 * The energy goal, 3.1 mW short. Trial G of record 027 (synthesis clock
   gates) is the next attempt.
 * The ``rast_ready`` path into ``u_parser``, to be fixed in placement or
-  buffering, and with it the margin that the ECO round needs.
-* The ECO round's undo of moved resizes leaves overlaps that the locked
-  legalization cannot clear, which no run before this one met.
+  buffering, and with it the 137.5 MHz grade, which misses by 0.146 ns.
+* The rounds' undo of a moved resize set the place before the orientation,
+  which left cells one row off. Commit ff9f131 sets the orientation first,
+  and the ECO round then passed. The closing round ran before that fix with
+  the undo turned off (abf599f).
 * A whole ``make signoff`` of one commit has not run for release 1.2.
