@@ -23,5 +23,5 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 024_release_1_0,signoff (routed and GDS),0.251,0.000,0.071,0,0,568187,clean clone of 6850f1e beside the project (RTL 18d9bcd); make signoff SIGNOFF_ARGS=--release PASSED in 77 min; SIGNOFF PASS gsq and gsq_eco with lock and record compared; figures equal run 023
 025_spare_base,signoff (routed and GDS),0.374,0.000,0.052,0,0,577602,clean clone of a9c6e97 (RTL 18d9bcd) with later commits pulled before the rounds and sign-offs; 33 spare clusters; --record for gsq gsq_eco gsq_r11 gsq_r11_eco; 7.273 ns setup 0.075; release 1.1 at 132 MHz SIGNOFF PASS (setup 0.372)
 026_release_1_1,signoff (routed and GDS),0.374,0.000,0.052,0,0,577602,clean clone of 18aeeb5 beside the project; make signoff SIGNOFF_ARGS=--release: base part PASS; chains stopped on a do-6_report/do-gds race under -j2; fixed in 0f8eae0 and chains rerun in the same clone with --release: SIGNOFF PASS gsq gsq_eco gsq_r11 gsq_r11_eco with lock and record compared; figures equal run 025
-029_power_base,signoff (routed and GDS),0.030,0.000,0.045,0,0,576965,clean clone of 191a289 with the closing-round fixes 770b254 0badbd9 abf599f pulled after two stops; new clock tree and clock trim; energy 406.7 pJ (goal 383) power 53.70 mW; spread 0.344 ns; SIGNOFF FAIL gsq on goals frozen record; ECO round to 7.273 ns stopped (DPL-0033); 137.5 MHz revisions not made
+029_power_base,signoff (routed and GDS),0.030,0.000,0.045,0,0,576965,clean clone of 191a289 with the closing-round fixes 770b254 0badbd9 abf599f pulled after two stops; new clock tree and clock trim; energy 406.7 pJ (goal 383) power 53.70 mW; spread 0.344 ns; SIGNOFF FAIL gsq on goals frozen record; ECO round stopped (DPL-0033) then passed from ff9f131: 7.273 ns setup -0.146 on rast_ready, 55.85 mW
 030_gated_base,signoff (routed and GDS),0.147,0.000,0.074,0,0,580641,clean clone of 191a289 with the base switched to synthesis clock gates (committed later as GSQ_SYNTH_CLOCK_GATES=1); place gds routed-spef close signoff-base at 4 threads; energy 401.8 pJ (goal 383) power 53.04 mW; SIGNOFF FAIL gsq on goals and record; clock check failed (20 pins over 150 ps and spread 0.711 ns without the clock trim)
