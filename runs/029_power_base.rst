@@ -122,7 +122,9 @@ clock gates                         23      0.07
   round could not close it: the 137.5 MHz base misses setup by 0.146 ns on
   73 endpoints, all behind ``rast_ready``, and its sign-off failed on slack,
   on the energy goal (55.85 mW, 406.2 pJ) and on its record. Its hold is
-  +0.064 ns and its frozen check passed.
+  +0.064 ns and its frozen check passed. Release 1.1 made in metal on it
+  failed sign-off on the same three (setup -0.147 ns on 74 endpoints,
+  405.9 pJ), with its frozen check passing.
 * The base's sign-off also failed on its frozen check, whose keeps still
   held the closing round to the routed base's clock tree and placement. The
   keeps were narrowed in commit 6aba8f6, and the frozen check then passed
