@@ -63,14 +63,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 7273
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Clock gates of synthesis on each enable that is shared by 16 registers or
-# more on a clock port (synth_clock_gates.tcl): the gated variant, or any
-# variant with GSQ_SYNTH_CLOCK_GATES=1 (run 030 built its base so)
-GSQ_CLOCK_GATE_MIN    ?= 16
-GSQ_SYNTH_CLOCK_GATES ?= 0
+# Clock gates of synthesis on each enable that is shared by 8 registers or
+# more, behind the RTL's gates as well (synth_clock_gates.tcl). Run 030 built
+# its base with gates on groups of 16 on the clock ports only
+# (GSQ_CLOCK_GATE_MIN=16 GSQ_CLOCK_GATE_NESTED=0), and run 029 without
+# (GSQ_SYNTH_CLOCK_GATES=0).
+GSQ_CLOCK_GATE_MIN    ?= 8
+GSQ_CLOCK_GATE_NESTED ?= 1
+GSQ_SYNTH_CLOCK_GATES ?= 1
 ifneq ($(filter gated,$(FLOW_VARIANT))$(filter 1,$(GSQ_SYNTH_CLOCK_GATES)),)
   export SYNTH_SCRIPT         = $(FLOW_ROOT)/synth_clock_gates.tcl
   export GSQ_CLOCK_GATE_MIN
+  export GSQ_CLOCK_GATE_NESTED
   export GSQ_CLOCK_GATE_PORTS = clk_core hclk
 endif
 
@@ -119,6 +123,11 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 # The stock placement stage drops SETUP_SLACK_MARGIN, so its hook reads a copy.
 export GSQ_SETUP_MARGIN   = 0.30
 export SETUP_SLACK_MARGIN = $(GSQ_SETUP_MARGIN)
+
+# A net that detours round a macro gets a buffer beside its driver where the
+# driver's slack is under the setup margin plus the 0.302 ns step to the
+# 137.5 MHz period (detour_buffers.tcl, at global route)
+export GSQ_DETOUR_SLACK   = 0.60
 
 # Hold keeps 0.15 ns: SRAM inputs read up to 0.14 ns worse at the sign-off
 # extraction than at the flow's estimates

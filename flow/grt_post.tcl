@@ -1,6 +1,6 @@
 # ==============================================================================
 # grt_post.tcl
-# Clock slew, overflow gate and timing after global routing
+# Clock slew, detour drivers, overflow gate and timing after routing
 # ==============================================================================
 
 # ==============================================================================
@@ -67,6 +67,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_slew.rpt
 set remaining [llength [clock_buffers_over 0.150]]
 utl::info FLW 977 "Clock slew at global route: $resized tree buffers sized up, $remaining clock nets over 150 ps."
+
+# ==============================================================================
+# Drivers of detouring nets
+# ==============================================================================
+
+source $::env(FLOW_ROOT)/detour_buffers.tcl
 
 # ==============================================================================
 # Overflow gate

@@ -51,7 +51,7 @@ proc cell_class {name cell} {
     }
     if {[string match place* $name]} { return "placement repair buffers" }
     if {[string match hold* $name]} { return "hold buffers" }
-    if {[regexp {^(rebuffer|split|wire|input|output|gate_clone|sizeup)} $name]} { return "setup, wire and port buffers" }
+    if {[regexp {^(rebuffer|detour_buffer|split|wire|input|output|gate_clone|sizeup)} $name]} { return "setup, wire and port buffers" }
     if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} { return "other buffers and inverters" }
     return "logic"
 }

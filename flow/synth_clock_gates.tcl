@@ -10,13 +10,16 @@
 proc dfflibmap {args} {
     set before [tee -q -s result.string select -list t:sg13g2_slgcp_1]
 
-    # Registers behind the RTL's gates keep their enables as multiplexers.
+    # Registers behind the RTL's gates keep their enables as multiplexers
+    # unless GSQ_CLOCK_GATE_NESTED is 1, which gives them gates of their own.
     # clockgate takes whole modules only, so the other enables are unmapped first.
-    set others [list c:*]
-    foreach port $::env(GSQ_CLOCK_GATE_PORTS) {
-        lappend others w:$port %x:+\[C\] %d
+    if {$::env(GSQ_CLOCK_GATE_NESTED) != 1} {
+        set others [list c:*]
+        foreach port $::env(GSQ_CLOCK_GATE_PORTS) {
+            lappend others w:$port %x:+\[C\] %d
+        }
+        yosys dffunmap -ce-only {*}$others
     }
-    yosys dffunmap -ce-only {*}$others
 
     # clockgate drops an enable that a synchronous reset overrides, so stop on one
     yosys select -assert-none t:\$_SDFFE_*

@@ -99,6 +99,7 @@ NAME_CLASSES = [
     (r"^(wire|fanout|load_slew|max_cap|max_length)\d+$",
                                             "repair_design buffers"),
     (r"^rebuffer\d+$",                      "setup repair buffers"),
+    (r"^detour_buffer_\d+$",                "detour driver buffers (detour_buffers.tcl)"),
     (r"^split\d+$",                         "setup repair load splits"),
     (r"^clone\d+$",                         "setup repair clones"),
     (r"^hold\d+$",                          "hold buffers"),

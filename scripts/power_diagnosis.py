@@ -28,7 +28,7 @@ import odb
 
 # Instance name prefixes of the flow's cells
 CLOCK_PREFIXES = ("clkbuf", "clknet", "delaybuf", "clkload")
-SETUP_PREFIXES = ("rebuffer", "split", "wire", "input", "output", "gate_clone", "sizeup")
+SETUP_PREFIXES = ("rebuffer", "detour_buffer", "split", "wire", "input", "output", "gate_clone", "sizeup")
 
 # Fanout limit of the kit's Liberty
 FANOUT_LIMIT = 8
