@@ -63,13 +63,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 7273
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Clock gates of synthesis on each enable that is shared by 8 registers or
-# more, behind the RTL's gates as well (synth_clock_gates.tcl). Run 030 built
-# its base with gates on groups of 16 on the clock ports only
-# (GSQ_CLOCK_GATE_MIN=16 GSQ_CLOCK_GATE_NESTED=0), and run 029 without
-# (GSQ_SYNTH_CLOCK_GATES=0).
-GSQ_CLOCK_GATE_MIN    ?= 8
-GSQ_CLOCK_GATE_NESTED ?= 1
+# Clock gates of synthesis on each enable that is shared by 16 registers or
+# more on a clock port (synth_clock_gates.tcl). Run 029 built its base
+# without them (GSQ_SYNTH_CLOCK_GATES=0). Gates on groups of 8 behind the
+# RTL's gates as well (GSQ_CLOCK_GATE_MIN=8 GSQ_CLOCK_GATE_NESTED=1) deepened
+# the tree by 0.56 ns with 233 balance cells and stopped global route on
+# congestion (run 031).
+GSQ_CLOCK_GATE_MIN    ?= 16
+GSQ_CLOCK_GATE_NESTED ?= 0
 GSQ_SYNTH_CLOCK_GATES ?= 1
 ifneq ($(filter gated,$(FLOW_VARIANT))$(filter 1,$(GSQ_SYNTH_CLOCK_GATES)),)
   export SYNTH_SCRIPT         = $(FLOW_ROOT)/synth_clock_gates.tcl

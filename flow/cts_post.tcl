@@ -468,6 +468,36 @@ foreach leaf $leaves {
 utl::info FLW 964 "Clock leaves: $moved registers moved to a nearer leaf, $relocated leaf buffers moved to their registers."
 
 # ==============================================================================
+# Delay chains of the tree builder
+# ==============================================================================
+
+# The builder balances its subtrees with chains of delay buffers of the root
+# buffer's size, sg13g2_buf_8. In run 029 its 71 chain cells took 0.91 mW,
+# 12.9 uW each, against 2.4 uW for an sg13g2_buf_2 of the balance chains. A
+# chain cell drives one tree buffer, and an sg13g2_buf_2 there has about the
+# same delay, so each is set to sg13g2_buf_2 before the sizing below, which
+# sizes it up again where its slew needs it, and before the balance, which
+# absorbs the change of delay.
+set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+set chain_cells 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 1} {
+        replace_cell [$inst getName] sg13g2_buf_2
+        incr chain_cells
+    }
+}
+utl::info FLW 960 "Delay chains: $chain_cells chain cells of the tree builder set to sg13g2_buf_2."
+
+# ==============================================================================
 # Clock buffer sizes by load
 # ==============================================================================
 
