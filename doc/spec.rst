@@ -810,6 +810,25 @@ inactive.
 Clock gates are ``gsq_icg`` cells with their test enable on ``scan_en``. Each
 state load group, each engine and the queue's write side have a gate.
 
+Synthesis adds gates of its own. Each enable that 16 or more registers share
+on a clock port, outside the RTL's gates, gets an ``sg13g2_slgcp_1`` in place
+of the registers' enable multiplexers, with its test enable on ``scan_en``
+as the RTL's gates have. The registers keep their names. The table below
+gives the gates of the base netlist.
+
+==========  =====  =========  ==============================================
+Clock       Gates  Registers  Registers gated
+==========  =====  =========  ==============================================
+clk_core    21     651        ``u_dma_in`` intake and command words,
+                              ``u_parser`` track ages, counters, held words
+                              and decode addresses, ``u_state`` stack
+                              capture, ``u_ahb`` status hold and core budget
+hclk        2      83         ``u_ahb`` configuration hold and host counters
+==========  =====  =========  ==============================================
+
+Registers behind the RTL's gates keep their enables as multiplexers. Gates
+behind those gates deepened the tree by 0.56 ns and are not used.
+
 12. Internal boundaries
 =======================
 
@@ -1351,6 +1370,19 @@ nearly covers the loss of 0.302 ns, so those paths meet 7.273 ns or come
 within a few picoseconds of it when the base is routed, and the ECO repairs
 only what routing and extraction move.
 
+The macro rows divide the core into bands, and the vertical routing layers
+do not cross a macro, so a net from one band to the next runs round the
+row's end. Placement and its repair see only the net's bounding box. At
+global route, each net whose route runs more than 300 um and twice its
+bounding box beyond that box, and whose driver has less than 0.60 ns of
+setup slack at the slow corner, gets an ``sg13g2_buf_8`` beside its driver
+(``flow/detour_buffers.tcl``). The figure of 0.60 ns is the setup margin
+and the 0.302 ns step to the faster period. A buffer that does not raise
+its driver's slack is taken out again. The ``rast_ready`` path into
+``u_parser`` is such a net: its ``sg13g2_nand2_2`` drove 257 fF round the
+``u_varray.u_vpos1`` SRAM with 1.36 ns of slew, and the buffer raised the
+path's slack at run 029's global route from +0.133 ns to +0.892 ns.
+
 15.7 Clock trees
 ----------------
 
@@ -1372,6 +1404,10 @@ After the tree is built, its steps run in the order below.
    opening, so that no gated branch crosses the row.
 #. A register far from its leaf moves to a nearer leaf of the same root and
    depth, and a leaf buffer far from its registers moves to them.
+#. The tree builder balances its subtrees with chains of delay buffers of
+   the root's size, ``sg13g2_buf_8``. Each chain cell drives one tree
+   buffer and is set to ``sg13g2_buf_2``, which has about the same delay
+   there. In run 029 the 71 such cells took 0.91 mW.
 #. Each tree buffer is sized up, one size at a time from the deepest stage,
    until its output slew at the slow corner stays within 130 ps at the
    placement estimate. The sign-off slew read at most 1.14 times this

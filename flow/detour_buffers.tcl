@@ -82,11 +82,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Buffers beside the drivers, routed incrementally
-# The detailed placer is run once first, since insert_buffer legalizes each
-# buffer with its data and stops the tool (signal 8) without them.
-global_route -start_incremental
+# Buffers beside the drivers, routed incrementally. The detailed placer is
+# run once first, since insert_buffer legalizes each buffer with its data
+# and stops the tool (signal 8) without them. The estimate after it clears
+# the nets that its pass marked, since insert_buffer stops on any
+# (EST-0104, inconsistent parasitics state).
 detailed_placement
+estimate_parasitics -global_routing
+global_route -start_incremental
 set inserted {}
 foreach candidate $candidates {
     lassign $candidate net_name instance_name pin_name before
