@@ -82,19 +82,23 @@ foreach net [$block getNets] {
     }
 }
 
-# Buffers beside the drivers, routed incrementally. The detailed placer is
-# run once first, since insert_buffer legalizes each buffer with its data
-# and stops the tool (signal 8) without them. The estimate after it clears
-# the nets that its pass marked, since insert_buffer stops on any
-# (EST-0104, inconsistent parasitics state).
-detailed_placement
-estimate_parasitics -global_routing
+# Buffers beside the drivers. insert_buffer legalizes each buffer with the
+# detailed placer's data, and stops the tool (signal 8) where the placer has
+# not run in the session, so it runs once first, as the stock stage runs it,
+# inside an incremental route. insert_buffer routes its own nets, and stops
+# on nets that a placement pass left unrouted (EST-0104, inconsistent
+# parasitics state), so it is called outside an incremental route, after a
+# new estimate.
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_detour.rpt
+estimate_parasitics -global_routing
 set inserted {}
 foreach candidate $candidates {
     lassign $candidate net_name instance_name pin_name before
     set instance [$block findInst $instance_name]
     lassign [box_center [$instance getBBox]] x y
+
     # insert_buffer appends a number to the name that it is given
     set made [insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 \
                   -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -102,6 +106,7 @@ foreach candidate $candidates {
     set buffer_name [get_full_name $made]
     lappend inserted [list $buffer_name $net_name $pin_name $before]
 }
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_detour.rpt
 
@@ -120,8 +125,9 @@ foreach entry $inserted {
                            $buffer_name $net_name $before $after]
 }
 if {[llength $removed]} {
-    global_route -start_incremental
     remove_buffers {*}$removed
+    global_route -start_incremental
+    detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_detour.rpt
     estimate_parasitics -global_routing
 }
