@@ -50,7 +50,11 @@ proc bounding_length {net} {
                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Candidate nets
+# Candidate nets. replace_cell in the clock slew step leaves its nets marked
+# for a new estimate, which only the placement estimate clears, and
+# insert_buffer stops on any marked net (EST-0104, inconsistent parasitics
+# state). The placement estimate therefore runs first.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set candidates {}
 foreach net [$block getNets] {
@@ -85,10 +89,8 @@ foreach net [$block getNets] {
 # Buffers beside the drivers. insert_buffer legalizes each buffer with the
 # detailed placer's data, and stops the tool (signal 8) where the placer has
 # not run in the session, so it runs once first, as the stock stage runs it,
-# inside an incremental route. insert_buffer routes its own nets, and stops
-# on nets that a placement pass left unrouted (EST-0104, inconsistent
-# parasitics state), so it is called outside an incremental route, after a
-# new estimate.
+# inside an incremental route. insert_buffer routes its own nets, so it is
+# called outside an incremental route.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_detour.rpt
