@@ -34,7 +34,7 @@ define timing_round
 	$(ROUND_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco_timing.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_timing GSQ_ECO_BASE=$(ROUNDS)/$(1) GSQ_CORE_PERIOD=$(3) \
 	    GSQ_SPEF_SLOW=$$slow GSQ_SPEF_FAST=$$fast GSQ_ECO_TRIM_WINDOW=$(5) \
-	    GSQ_ECO_KEEP_PLACES=$(if $(5),0,1)
+	    GSQ_ECO_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) GSQ_ECO_KEEP_PLACES=$(if $(5),0,1)
 	$(ROUND_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
 	cp $(ROUNDS)/$(2)/6_1_fill.sdc $(ROUNDS)/$(2)/6_final.sdc
 	openroad -python -exit scripts/check_eco_cap.py $(ROUNDS)/$(1)/6_final.odb $(ROUNDS)/$(2)/6_final.odb
@@ -55,6 +55,11 @@ routed-spef:
 # The closing round trims the clock arrivals on the extraction to within
 # this window of the median (flow/eco/clock_trim.tcl)
 CLOSE_TRIM_WINDOW ?= 0.15
+
+# The closing round sizes the clock tree on the extraction until every clock
+# pin is within this slew, 10 ps under the 150 ps limit for the nets that
+# the round reroutes (flow/eco/clock_slew.tcl)
+CLOSE_CLOCK_SLEW ?= 0.140
 
 .PHONY: close
 close:

@@ -15,6 +15,10 @@
 # held, inside the router's incremental mode.
 source $::env(FLOW_ROOT)/clock_balance.tcl
 set ::gsq_balance_master [[ord::get_db] findMaster sg13g2_buf_2]
+
+# The last cell of a trim chain drives up to eight registers, which an
+# sg13g2_buf_2 drove at up to 159 ps of slew at sign-off in run 032
+set ::gsq_trim_last_master [[ord::get_db] findMaster sg13g2_buf_4]
 set trim_window $::env(GSQ_ECO_TRIM_WINDOW)
 set trim_stage 0.10
 set trim_limit 4
@@ -88,7 +92,11 @@ proc insert_register_chain {net iterms stages} {
     set source $net
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set name [$net getName]_trim_$stage
-        set buffer [odb::dbInst_create $block $::gsq_balance_master $name]
+        set master $::gsq_balance_master
+        if {$stage == $stages} {
+            set master $::gsq_trim_last_master
+        }
+        set buffer [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $source

@@ -92,11 +92,13 @@ utl::info FLW 1001 "ECO cap: $cap of $standard_cells standard-cell instances."
 # Clock arrival trim
 # ==============================================================================
 
-# The closing round trims the clock arrivals on the extraction before the
-# clock network is held (clock_trim.tcl). Other rounds leave the tree alone.
+# The closing round repairs the clock slews and trims the clock arrivals on
+# the extraction before the clock network is held (clock_slew.tcl,
+# clock_trim.tcl). Other rounds leave the tree alone.
 remove_fillers
 global_route -start_incremental
 if {[info exists ::env(GSQ_ECO_TRIM_WINDOW)] && $::env(GSQ_ECO_TRIM_WINDOW) ne ""} {
+    source $::env(FLOW_ROOT)/eco/clock_slew.tcl
     source $::env(FLOW_ROOT)/eco/clock_trim.tcl
 }
 
