@@ -406,7 +406,8 @@ proc buffered_nets {port} {
     return $found
 }
 
-# Nearest net of a buffer tree with room for one more load (Liberty fanout 8)
+# Nearest net of a buffer tree with room for one more load (Liberty fanout
+# 8), or an empty list where none has room
 proc nearest_with_room {candidates point what} {
     set best {}
     foreach net $candidates {
@@ -417,9 +418,6 @@ proc nearest_with_room {candidates point what} {
         if {$best eq "" || $length < [lindex $best 1] - 1e-6} {
             set best [list $net $length]
         }
-    }
-    if {$best eq ""} {
-        utl::error FLW 1207 "Metal ECO: no $what net with fewer than 8 loads."
     }
     return $best
 }
@@ -435,6 +433,9 @@ foreach net [buffered_nets hclk] {
     }
 }
 lassign [nearest_with_room $leaves $flop_point "hclk leaf"] clock_net clock_length
+if {$clock_net eq ""} {
+    utl::error FLW 1207 "Metal ECO: no hclk leaf net with fewer than 8 loads."
+}
 reconnect [$flop findITerm CLK] $clock_net
 utl::info FLW 1213 "Error flop clock: [$clock_net getName], driver [format %.1f $clock_length] um away, [loads $clock_net] loads."
 
@@ -442,6 +443,9 @@ utl::info FLW 1213 "Error flop clock: [$clock_net getName], driver [format %.1f 
 set reset_net [[$data_phase_flop findITerm RESET_B] getNet]
 if {[loads $reset_net] >= 8} {
     lassign [nearest_with_room [buffered_nets hresetn] $flop_point "hresetn"] reset_net reset_length
+    if {$reset_net eq ""} {
+        utl::error FLW 1207 "Metal ECO: no hresetn net with fewer than 8 loads."
+    }
 }
 reconnect [$flop findITerm RESET_B] $reset_net
 utl::info FLW 1214 "Error flop reset: [$reset_net getName], [loads $reset_net] loads."
@@ -579,6 +583,22 @@ if {$scan_mode eq "join"} {
     }
     if {$enable_net eq ""} {
         lassign [nearest_with_room [buffered_nets scan_en] $flop_point "scan_en"] enable_net enable_length
+    }
+
+    # Where every scan_en net holds its eight loads, as on a base whose gates
+    # of synthesis take scan_en too, a spare buffer takes the next flop's
+    # place on its enable net and drives that flop and the new one
+    if {$enable_net eq ""} {
+        set full_net [[$next findITerm SCE] getNet]
+        lassign [pick_spare sg13g2_buf_* $flop_point] enable_buffer enable_length
+        record scan_enable $enable_buffer $enable_length
+        set enable_net [odb::dbNet_create $block u_ahb.error_second_scan_enable]
+        reconnect [$enable_buffer findITerm X] $enable_net
+        reconnect [$next findITerm SCE] $enable_net
+        reconnect [$enable_buffer findITerm A] $full_net
+    }
+    if {$enable_net eq ""} {
+        utl::error FLW 1207 "Metal ECO: no scan_en net with fewer than 8 loads."
     }
     reconnect [$flop findITerm SCE] $enable_net
     set scan_choice "chain 7 between [$previous getName] and [$next getName] ([format %.1f $detour] um longer), enable [$enable_net getName]"
