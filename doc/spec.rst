@@ -1424,6 +1424,24 @@ At global route, every tree buffer whose slew passes 120 ps at the
 global-route estimate is sized up again. Run 026 read at most 1.24 times
 that estimate at sign-off.
 
+The closing round on the routed base reads the tree on the sign-off
+extraction and changes it in the two steps below, before it repairs setup
+and hold.
+
+#. Clock slew. Each clock net whose worst load passes 140 ps at the slow
+   corner is repaired: a buffer driver is sized up one step, a clock gate
+   gets an ``sg13g2_buf_8`` beside it that drives the gate's net, and a net
+   whose driver is already ``sg13g2_buf_16`` has its loads beyond half the
+   farthest load's distance moved to an ``sg13g2_buf_16`` halfway to them.
+   The 10 ps under the limit allow for the nets that the round reroutes
+   (``flow/eco/clock_slew.tcl``).
+#. Arrival trim. A clock net whose registers arrive more than 0.15 ns before
+   the median gets a chain of ``sg13g2_buf_2`` ahead of them, ending in an
+   ``sg13g2_buf_4`` that drives the registers, with one stage for each
+   0.10 ns and at most four. A subtree whose registers arrive more than
+   0.15 ns after the median loses cells of its balance chain
+   (``flow/eco/clock_trim.tcl``).
+
 The macro rows divide the core into bands, and the vertical routing layers,
 Metal2 and Metal4, do not cross a macro. A branch that reaches a band
 across a row has to run round through an opening, and it arrives later
@@ -1472,7 +1490,7 @@ Registers that are clocked apart from the others on purpose are left out of
 the spread. They are listed below with the reason, the offset and the flow
 step that sets it.
 
-=====================  ==========================  =================  =================
+=====================  ==========================  =================  ========================
 Registers              Reason                      Offset             Set by
 =====================  ==========================  =================  ========================
 eight SRAM clock pins  time for the SRAM read      0.70 ns ahead of   clock tree synthesis,
@@ -1628,6 +1646,11 @@ reset pin joins the reset net of ``u_ahb.data_phase``. The flop joins chain 7
 between ``u_ahb.host_list_cycles[23]`` and ``u_ahb.host_list_cycles[29]``,
 with its SCE on the chain's enable net, so chain 7 holds 149 flops. On run
 025 the change rerouted 43 nets, with no routing or antenna violation left.
+
+The place in chain 7 and the enable net follow the base. Where every
+``scan_en`` net holds its eight loads, as on the base with clock gates of
+synthesis, which take ``scan_en`` too, a spare buffer takes the next chain
+flop's place on its enable net and drives that flop and the new one.
 
 ``signoff/gsq_r11.toml`` and ``signoff/gsq_r11_eco.toml`` sign off the two
 changed revisions. Each keeps the base layers, ports, pins, pin order and
