@@ -100,14 +100,19 @@ far loads beyond the median          3           0.180 ns    0.322 ns    +0.017 
 far loads beyond half the farthest   2           0.155 ns    0.376 ns    +0.014 ns
 the same, then a second round on     0           0.136 ns    0.454 ns    -0.00004 ns
 the first round's extraction
+the same, the second round with      0           0.136 ns    0.410 ns    -0.001 ns
+the arrival trim as well
 ===================================  ==========  ==========  ==========  ==========
 
 The third row is the rule of commit 816f560. Its two pins over the limit
 are a leaf of the transform engine's south subtree, whose net's driver
 was under 140 ps before the round changed the slew at its input, and a
-delay chain cell whose net the round had split once. The second round
+delay chain cell whose net the round had split once. A second round
 cleared every pin, but its splits delayed their subtrees and widened the
-spread past 0.40 ns, and it missed hold, so it is not in the flow.
+spread past 0.40 ns, and it missed hold. With the arrival trim in the
+second round as well, the trim found no balance chain to shorten on the
+late subtrees, and the spread stayed at 0.410 ns. Neither second round is
+in the flow.
 
 4. What the run decided
 =======================
