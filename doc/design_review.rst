@@ -402,7 +402,10 @@ brought and the trial or run that settles it.
        are 130 ps after the tree and 120 ps at global route, held by
        scripted sizing in both stages.
      - Record 027, section 6. Trial C5: no clock pin over 150 ps at the
-       placement estimate.
+       placement estimate. Run 032: 42 pins over 150 ps at sign-off, at
+       the outputs of three clock gates, which have one size, below them,
+       and behind the trim's cells. The closing round now repairs the
+       slews on the extraction (record 032, section 3).
    * - P3
      - Sizing down raised the insertion delay from 2.22 to 3.07 ns, which
        costs the enable paths of the clock gates and the derated
@@ -413,7 +416,8 @@ brought and the trial or run that settles it.
      - Trials C4 and C5: setup +0.208 and +0.162 ns after the tree
        against +0.153 ns for run 026's base. Run 029: latency 2.935 ns
        against 2.198 ns, and setup at 7.575 ns +0.030 ns against +0.374 ns,
-       on the port path of P11. Open.
+       on the port path of P11. Run 032, with the detour buffers of P11:
+       setup +0.320 ns at 7.575 ns and +0.139 ns at 7.273 ns.
    * - P4
      - Nothing checks the 137.5 MHz ECO's headroom or the ECO revision's
        power.
@@ -421,7 +425,9 @@ brought and the trial or run that settles it.
      - The power recovery step, which took slack at 7.273 ns, is left out.
        The ECO revision's power is measured by sign-off.
      - Run 029: the ECO round undid 38 resizes that legalization had
-       moved and stopped, so the 137.5 MHz revisions were not made. Open.
+       moved and stopped, so the 137.5 MHz revisions were not made. Run
+       032: the base meets 7.273 ns by +0.139 ns with no ECO change, at
+       397.7 pJ a cycle.
    * - P5
      - The SRAM chain saving was counted inside trial B1's sizing too, and
        B1 also widened the leaves.
@@ -470,10 +476,16 @@ brought and the trial or run that settles it.
      - Judged on the implementation's port paths.
      - Run 029: the worst setup path at 7.575 ns runs from ``rast_ready``
        into ``u_parser.track_count[3]``, whose clock arrives 0.26 ns before
-       the register mean, through a gate that drives 257 fF. Open.
+       the register mean, through a gate that drives 257 fF round an SRAM.
+       The flow now puts a buffer beside the driver of each such detouring
+       net at global route (record 031): +0.133 to +0.892 ns on that path.
+       Run 032: +0.139 ns at 7.273 ns.
    * - P12
      - The shortfall is sent to the pending list before any attempt.
      - medium
      - The plan names further levers and tries them: clock gates inserted
        by synthesis (trial G).
-     - Record 027, section 5.
+     - Record 027, section 5. Three attempts missed the goal: runs 029
+       (406.7 pJ), 030 (401.8 pJ) and 032 (398.1 pJ). Gates behind the
+       RTL's gates were tried and stopped (record 031). The goal is on the
+       pending list with run 032's figure.
