@@ -236,6 +236,32 @@ foreach port {hreadyout hresp} {
     dict set port_drivers $port $iterm
 }
 
+# A port's net is taken over from its tie driver. The tie cell can hold
+# other pins too, as on run 033's base, where the hreadyout tie held the
+# reset of u_ahb.config_hold_budget[13], so those pins move with the tie to
+# a net of their own and the port's net keeps only the port.
+proc release_port {port} {
+    set net [port_net $port]
+    set driver [dict get $::port_drivers $port]
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend others $iterm
+        }
+    }
+    if {[llength $others]} {
+        set kept [odb::dbNet_create [ord::get_db_block] [$net getName]_kept]
+        reconnect $driver $kept
+        foreach iterm $others {
+            reconnect $iterm $kept
+        }
+        utl::info FLW 1216 "Metal ECO: [llength $others] other loads of the $port tie moved to [$kept getName]."
+    } else {
+        reconnect $driver NULL
+    }
+    return $net
+}
+
 # Read data bits 0 and 1: logic, port buffer and port
 foreach bit {0 1} {
     set port "hrdata\[$bit\]"
@@ -360,8 +386,7 @@ foreach {role pattern inputs output} $gates {
     # Output net: a port net is taken over from its old driver
     set output_pin [lindex [signal_mterms [$inst getMaster] OUTPUT] 0]
     if {$output eq "hreadyout"} {
-        set net [port_net hreadyout]
-        reconnect [dict get $port_drivers hreadyout] NULL
+        set net [release_port hreadyout]
     } else {
         set net [odb::dbNet_create $block $output]
     }
@@ -467,8 +492,7 @@ reconnect [$inst findITerm A0] $error_second
 set points [list [inst_centre $inst] [port_centre [$block findBTerm hresp]]]
 lassign [pick_spare sg13g2_buf_* [mean_point $points]] buffer length
 record response_port $buffer $length
-reconnect [dict get $port_drivers hresp] NULL
-reconnect [$buffer findITerm X] [port_net hresp]
+reconnect [$buffer findITerm X] [release_port hresp]
 reconnect [$buffer findITerm A] $response
 
 # The ID word's bit 0 is cleared and bit 1 set: bit 0 = word 0 ? 0 : old,
