@@ -391,7 +391,8 @@ brought and the trial or run that settles it.
      - Trials C4 and C5 (record 027, section 5). Run 029: 0.574 ns on the
        routed base at sign-off, where 99% of the registers lay within
        0.40 ns, so the closing round now trims the arrivals on the
-       extraction: 0.344 ns, which passes ``make clock-check``.
+       extraction: 0.344 ns, which passes ``make clock-check``. Run 033:
+       0.376 ns.
    * - P2
      - The 105 ps sizing target had no measured gap to the extraction, and
        no command of the tree builder holds a slew target.
@@ -405,7 +406,8 @@ brought and the trial or run that settles it.
        placement estimate. Run 032: 42 pins over 150 ps at sign-off, at
        the outputs of three clock gates, which have one size, below them,
        and behind the trim's cells. The closing round now repairs the
-       slews on the extraction (record 032, section 3).
+       slews on the extraction (record 032, section 3). Run 033: 2 pins
+       over, at 0.155 and 0.154 ns. Open.
    * - P3
      - Sizing down raised the insertion delay from 2.22 to 3.07 ns, which
        costs the enable paths of the clock gates and the derated
@@ -427,7 +429,8 @@ brought and the trial or run that settles it.
      - Run 029: the ECO round undid 38 resizes that legalization had
        moved and stopped, so the 137.5 MHz revisions were not made. Run
        032: the base meets 7.273 ns by +0.139 ns with no ECO change, at
-       397.7 pJ a cycle.
+       397.7 pJ a cycle. Run 033: +0.167 ns after an ECO round of 14
+       hold buffers, at 398.2 pJ.
    * - P5
      - The SRAM chain saving was counted inside trial B1's sizing too, and
        B1 also widened the leaves.

@@ -37,6 +37,11 @@ frequency. A chip that has fixed its base layers on one base revision can
 therefore take the release 1.1 revision of the same frequency as a change
 of its metal layers and vias only.
 
+This datasheet describes release 1.1, the release that is signed off.
+Release 1.2 re-implements the base layers of both grades and is not yet
+released. Its figures are given in record 033, its record run, and this
+datasheet takes them when it is released.
+
 Every figure in this datasheet comes from run 025, a build of all four
 revisions, or was read from that run's databases, extraction, sign-off
 reports and hand-off views. The timing models of section 2 are those of

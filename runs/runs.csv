@@ -25,3 +25,6 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 026_release_1_1,signoff (routed and GDS),0.374,0.000,0.052,0,0,577602,clean clone of 18aeeb5 beside the project; make signoff SIGNOFF_ARGS=--release: base part PASS; chains stopped on a do-6_report/do-gds race under -j2; fixed in 0f8eae0 and chains rerun in the same clone with --release: SIGNOFF PASS gsq gsq_eco gsq_r11 gsq_r11_eco with lock and record compared; figures equal run 025
 029_power_base,signoff (routed and GDS),0.030,0.000,0.045,0,0,576965,clean clone of 191a289 with the closing-round fixes 770b254 0badbd9 abf599f pulled after two stops; new clock tree and clock trim; energy 406.7 pJ (goal 383) power 53.70 mW; spread 0.344 ns; SIGNOFF FAIL gsq on goals frozen record; ECO round stopped (DPL-0033) then passed from ff9f131: 7.273 ns setup -0.146 on rast_ready, 55.85 mW
 030_gated_base,signoff (routed and GDS),0.147,0.000,0.074,0,0,580641,clean clone of 191a289 with the base switched to synthesis clock gates (committed later as GSQ_SYNTH_CLOCK_GATES=1); place gds routed-spef close signoff-base at 4 threads; energy 401.8 pJ (goal 383) power 53.04 mW; SIGNOFF FAIL gsq on goals and record; clock check failed (20 pins over 150 ps and spread 0.711 ns without the clock trim)
+031_nested_gates,global route (stopped),not run,not run,not run,1,not run,not run,clean clone of 4fed395; gates of synthesis on groups of 8 behind the RTL's gates too (42 gates over 1369 registers); tree 1164 buffers balanced toward 3.745 ns with 233 chain cells; global route stopped on GRT-0232 in its timing repair; detour buffers tried on run 029's global route: rast_ready path +0.133 to +0.892 ns
+032_third_attempt,signoff (routed and GDS),0.320,0.000,0.059,0,0,579660,clean clone of 9ac9084; make signoff SIGNOFF_ARGS=--record; third energy attempt 398.1 pJ (goal 383) power 52.55 mW; 137.5 MHz base +0.139 ns with no ECO change; clock check FAIL 42 pins over 150 ps; metal rounds stopped FLW-1207; figures not the record
+033_record_run,signoff (routed and GDS),0.356,0.000,0.014,0,0,579940,clean clone of 541d441; make signoff SIGNOFF_ARGS=--record; metal chains rerun in the same clone at 9197bc0 after an equivalence failure on u_ahb.config_hold_budget[13]; energy 398.5 pJ (pending) power 52.61 mW; SIGNOFF OPEN on the energy goal in all four configurations; clock check FAIL 2 pins over 150 ps (0.155 ns) spread 0.376 ns; 137.5 MHz base +0.167 ns after 14 hold buffers; models pass; wrote runs/signoff.csv
