@@ -91,10 +91,10 @@ extraction, with the clock slew repair, in a separate build. Each result
 was extracted by sign-off's timing group alone and read by ``make
 clock-check``. The table below gives the trials.
 
-===================================  ==========  ==========  ==========  ==========
-Closing round                        Pins over   Worst      Spread      Hold
+===================================  ==========  ==========  ==========  ===========
+Closing round                        Pins over   Worst       Spread      Hold
                                      150 ps      slew
-===================================  ==========  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ===========
 as run (no slew repair)              42          0.223 ns    0.303 ns    +0.059 ns
 far loads beyond the median          3           0.180 ns    0.322 ns    +0.017 ns
 far loads beyond half the farthest   2           0.155 ns    0.376 ns    +0.014 ns
@@ -102,7 +102,7 @@ the same, then a second round on     0           0.136 ns    0.454 ns    -0.0000
 the first round's extraction
 the same, the second round with      0           0.136 ns    0.410 ns    -0.001 ns
 the arrival trim as well
-===================================  ==========  ==========  ==========  ==========
+===================================  ==========  ==========  ==========  ===========
 
 The third row is the rule of commit 816f560. Its two pins over the limit
 are a leaf of the transform engine's south subtree, whose net's driver
