@@ -1431,8 +1431,10 @@ and hold.
 #. Clock slew. Each clock net whose worst load passes 140 ps at the slow
    corner is repaired: a buffer driver is sized up one step, a clock gate
    gets an ``sg13g2_buf_8`` beside it that drives the gate's net, and a net
-   whose driver is already ``sg13g2_buf_16`` has its loads beyond half the
-   farthest load's distance moved to an ``sg13g2_buf_16`` halfway to them.
+   whose driver is already ``sg13g2_buf_16`` has its far loads split off.
+   A far load lies beyond half the farthest load's distance from the
+   driver. Far loads are grouped by direction, and each group moves to an
+   ``sg13g2_buf_16`` halfway between the driver and the group's centroid.
    The 10 ps under the limit allow for the nets that the round reroutes
    (``flow/eco/clock_slew.tcl``).
 #. Arrival trim. A clock net whose registers arrive more than 0.15 ns before

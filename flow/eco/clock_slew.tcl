@@ -15,8 +15,9 @@
 # Each net keeps its extracted wire, so the slews are read again after each
 # pass. Cells are changed in the database, as the trim changes them, since
 # replace_cell marks its nets for the estimator and the repair after it then
-# stops (EST-0104, inconsistent parasitics state). Sourced by eco_timing.tcl before the arrival trim, inside the
-# router's incremental mode.
+# stops (EST-0104, inconsistent parasitics state). Sourced by
+# eco_timing.tcl before the arrival trim, inside the router's incremental
+# mode.
 set slew_target $::env(GSQ_ECO_CLOCK_SLEW)
 set size_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -65,7 +66,11 @@ proc buffer_gate_output {net driver} {
 
 # A net whose driver is already of the largest size is held back by its
 # wire. Its loads beyond half the farthest load's distance from the driver
-# move to an sg13g2_buf_16 halfway between the driver and their centroid. The net's
+# are far. Far loads are grouped by direction: a load joins a group when it
+# lies nearer the group's first load than half its own distance from the
+# driver. Each group moves to an sg13g2_buf_16 halfway between the driver
+# and the group's centroid, since one buffer between far loads on opposite
+# sides stays beside the driver and shortens neither wire. The net's
 # extraction no longer fits it, so it is repaired once and read again only
 # at sign-off.
 proc split_far_loads {net driver} {
@@ -79,38 +84,70 @@ proc split_far_loads {net driver} {
         }
     }
     set reach [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+
+    # Far loads, farthest first
     set far {}
-    foreach load $loads {
+    foreach load [lsort -real -decreasing -index 1 $loads] {
         if {[lindex $load 1] > $reach / 2} {
             lappend far $load
         }
     }
-    set x_sum 0
-    set y_sum 0
+
+    # Groups by direction
+    set groups {}
     foreach load $far {
-        incr x_sum [lindex $load 2]
-        incr y_sum [lindex $load 3]
+        lassign $load iterm distance x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            lassign [lindex $group 0] seed_iterm seed_distance seed_x seed_y
+            if {abs($x - $seed_x) + abs($y - $seed_y) < $distance / 2} {
+                lset groups $index [linsert $group end $load]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $load]
+        }
     }
-    set x [expr {($driver_x + $x_sum / [llength $far]) / 2}]
-    set y [expr {($driver_y + $y_sum / [llength $far]) / 2}]
-    set name [$net getName]_split_buffer
-    set buffer [odb::dbInst_create $block $::split_buffer_master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach load $far {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $output
+
+    # One buffer a group
+    set count 0
+    foreach group $groups {
+        set x_sum 0
+        set y_sum 0
+        foreach load $group {
+            incr x_sum [lindex $load 2]
+            incr y_sum [lindex $load 3]
+        }
+        set x [expr {($driver_x + $x_sum / [llength $group]) / 2}]
+        set y [expr {($driver_y + $y_sum / [llength $group]) / 2}]
+        set name [$net getName]_split_buffer
+        if {$count > 0} {
+            append name _$count
+        }
+        set buffer [odb::dbInst_create $block $::split_buffer_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    return $count
 }
 set split_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 set sized 0
 set gate_buffers 0
+set split_buffers 0
 set split_nets {}
 set unrepaired {}
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -137,7 +174,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             incr gate_buffers
             incr changed
         } elseif {$index + 1 == [llength $size_steps]} {
-            split_far_loads $net $driver
+            incr split_buffers [split_far_loads $net $driver]
             lappend split_nets [$net getName]
             incr changed
         } else {
@@ -154,6 +191,6 @@ foreach entry [clock_nets_over $slew_target] {
         lappend remaining $entry
     }
 }
-utl::info FLW 1011 [format "Clock slew: %d size steps, %d gate buffers, %d nets split, %d clock nets over %.3f ns left%s." \
-    $sized $gate_buffers [llength $split_nets] [llength $remaining] $slew_target \
+utl::info FLW 1011 [format "Clock slew: %d size steps, %d gate buffers, %d nets split by %d buffers, %d clock nets over %.3f ns left%s." \
+    $sized $gate_buffers [llength $split_nets] $split_buffers [llength $remaining] $slew_target \
     [expr {[llength $unrepaired] ? " ([join $unrepaired {, }])" : ""}]]
