@@ -81,7 +81,14 @@ floorplan: plan
 
 .PHONY: global-place
 global-place: floorplan
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	python3 scripts/pin_places.py check flow/pin_places.tcl $(RESULTS)/3_2_place_iop.tcl
+	$(ORFS) do-3_3_place_gp
+
+# The committed pin places, written again from a build's IO placement
+.PHONY: pin-places
+pin-places:
+	python3 scripts/pin_places.py write $(RESULTS)/3_2_place_iop.tcl $$(git rev-parse --short HEAD) > flow/pin_places.tcl
 
 .PHONY: place
 place: global-place

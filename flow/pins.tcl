@@ -1,30 +1,14 @@
 # ==============================================================================
 # pins.tcl
-# Pin edges by interface group
+# Pin places of the block
 # ==============================================================================
 
-source $::env(PLAN_DIR)/pins.tcl
-
-# The grid joins the bottom row's rail to each TopMetal1 strap by a via
-# stack whose Metal2 pad sits on the south edge, so south pins keep 2 um
-# clear of every strap that reaches it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_bottom [[$block getDieArea] yMin]
-set clearance [expr {2 * $dbu}]
-set excluded {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire getTechLayer] eq "NULL" || [[$wire getTechLayer] getName] ne "TopMetal1"
-                || [$wire yMin] > $die_bottom || [$wire getDX] > [$wire getDY]} {
-                continue
-            }
-            set low [expr {([$wire xMin] - $clearance) / double($dbu)}]
-            set high [expr {([$wire xMax] + $clearance) / double($dbu)}]
-            lappend excluded -exclude bottom:[format %.2f $low]-[format %.2f $high]
-        }
-    }
-}
-set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excluded]
-utl::info FLW 981 "Pins: [expr {[llength $excluded] / 2}] strap stacks kept clear on the south edge."
+# Every pin keeps its place in release 1.1's abstract. The IO placer would
+# move pins inside their edge regions as the placement changes, so each pin
+# is placed here and the placer finds none left to place. The regions of the
+# plan are not read, since the placer stops on a region that has no free
+# slot (PPL-0111). The places were chosen inside those regions and clear of
+# the grid's via stacks on the south edge, and the global placement's check
+# compares every pin with them.
+source $::env(FLOW_ROOT)/pin_places.tcl
+utl::info FLW 1240 "Pins: [llength [[ord::get_db_block] getBTerms]] terminals, places of release 1.1 kept."
