@@ -1050,6 +1050,13 @@ north    none                                             0
 The 306 pins are all the signal ports of section 2. The power pins are the
 TopMetal1 straps of section 14.
 
+From release 1.2 on, every pin keeps the place that it has in release
+1.1's abstract. The places come from the IO placement of release 1.1's
+base, inside the spans above and clear of the grid's via stacks on the
+south edge. The flow places each pin from them before the IO placer runs
+(``flow/pin_places.tcl``), and global placement fails if a pin differs
+from its place (``scripts/pin_places.py``).
+
 13.7 Logic placement
 --------------------
 
@@ -1435,6 +1442,9 @@ and hold.
    A far load lies beyond half the farthest load's distance from the
    driver. Far loads are grouped by direction, and each group moves to an
    ``sg13g2_buf_16`` halfway between the driver and the group's centroid.
+   A buffer whose place falls inside a macro row moves to the row's open
+   end, where the net's wire runs round the row, since the vertical
+   routing layers do not cross a macro.
    The 10 ps under the limit allow for the nets that the round reroutes
    (``flow/eco/clock_slew.tcl``).
 #. Arrival trim. A clock net whose registers arrive more than 0.15 ns before

@@ -73,6 +73,45 @@ proc buffer_gate_output {net driver} {
 # sides stays beside the driver and shortens neither wire. The net's
 # extraction no longer fits it, so it is repaired once and read again only
 # at sign-off.
+# A point inside a macro row moves to the row's open end. The vertical
+# routing layers do not cross a macro, so a wire between the rows' two sides
+# runs round that end, and a buffer left at the straight midpoint would be
+# legalized beside the row on one side with the detour still on one net.
+proc clear_of_macros {x y} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    for {set step 0} {$step < 8} {incr step} {
+        set inside ""
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin
+                && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside $box
+                break
+            }
+        }
+        if {$inside eq ""} {
+            return $x
+        }
+        set west [expr {[$inside xMin] - $margin}]
+        set east [expr {[$inside xMax] + $margin}]
+        if {[$inside xMin] <= [$die xMin]} {
+            set x $east
+        } elseif {[$inside xMax] >= [$die xMax]} {
+            set x $west
+        } elseif {$x - $west < $east - $x} {
+            set x $west
+        } else {
+            set x $east
+        }
+    }
+    return $x
+}
+
 proc split_far_loads {net driver} {
     set block [ord::get_db_block]
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -123,6 +162,7 @@ proc split_far_loads {net driver} {
         }
         set x [expr {($driver_x + $x_sum / [llength $group]) / 2}]
         set y [expr {($driver_y + $y_sum / [llength $group]) / 2}]
+        set x [clear_of_macros $x $y]
         set name [$net getName]_split_buffer
         if {$count > 0} {
             append name _$count
