@@ -392,7 +392,7 @@ brought and the trial or run that settles it.
        routed base at sign-off, where 99% of the registers lay within
        0.40 ns, so the closing round now trims the arrivals on the
        extraction: 0.344 ns, which passes ``make clock-check``. Run 033:
-       0.376 ns.
+       0.376 ns. Run 035: 0.329 ns. Run 036: 0.334 ns.
    * - P2
      - The 105 ps sizing target had no measured gap to the extraction, and
        no command of the tree builder holds a slew target.
@@ -407,7 +407,12 @@ brought and the trial or run that settles it.
        the outputs of three clock gates, which have one size, below them,
        and behind the trim's cells. The closing round now repairs the
        slews on the extraction (record 032, section 3). Run 033: 2 pins
-       over, at 0.155 and 0.154 ns. Open.
+       over, at 0.155 and 0.154 ns. The round now splits a net's far loads
+       by direction (record 034). Run 035: no pin over, worst 0.144 ns,
+       in all four revisions. Run 036, with the pins at release 1.1's
+       places: 1 pin at 0.168 ns behind a split buffer that the legalizer
+       put beside a macro row. The buffer now goes to the row's open end
+       (record 036): 0.137 ns in a trial. Open until a whole run passes.
    * - P3
      - Sizing down raised the insertion delay from 2.22 to 3.07 ns, which
        costs the enable paths of the clock gates and the derated
@@ -430,7 +435,10 @@ brought and the trial or run that settles it.
        moved and stopped, so the 137.5 MHz revisions were not made. Run
        032: the base meets 7.273 ns by +0.139 ns with no ECO change, at
        397.7 pJ a cycle. Run 033: +0.167 ns after an ECO round of 14
-       hold buffers, at 398.2 pJ.
+       hold buffers, at 398.2 pJ. Run 035: +0.165 ns after 16 hold
+       buffers, at 398.47 pJ. With the pins at release 1.1's places the
+       round ends at -0.061 ns, since it undoes the resizes that
+       legalization moved (record 036, section 4). Open.
    * - P5
      - The SRAM chain saving was counted inside trial B1's sizing too, and
        B1 also widened the leaves.

@@ -39,8 +39,11 @@ of its metal layers and vias only.
 
 This datasheet describes release 1.1, the release that is signed off.
 Release 1.2 re-implements the base layers of both grades and is not yet
-released. Its figures are given in record 033, its record run, and this
-datasheet takes them when it is released.
+released. Its latest figures are given in record 036, and this datasheet
+takes them when it is released. Its pins keep the places of release 1.1.
+Its clock insertion delay is longer: the ``clk_core`` registers' mean
+arrival at the slow corner was 3.272 ns in run 035, against 2.308 ns in
+release 1.1, and the port budgets of section 7 count from that mean.
 
 Every figure in this datasheet comes from run 025, a build of all four
 revisions, or was read from that run's databases, extraction, sign-off
