@@ -14,10 +14,8 @@ A clean clone of commit a6d4a2a beside the project ran ``make signoff
 SIGNOFF_ARGS=--record`` at the Makefile's eight threads, from 00:30,
 beside run 037, the release run of the same commit. The global placement's
 pin check passed in both (``PINS PASS 306 pins at the places of
-flow/pin_places.tcl``). The run went on without a restart. Its four
-sign-off runs had ended and written ``runs/signoff.csv`` by 02:47, when
-the views of its last revision were still being written and this record
-was made. Each configuration's verdict is given below.
+flow/pin_places.tcl``). The run ended at 02:52 without a restart and
+wrote ``runs/signoff.csv``. Each configuration's verdict is given below.
 
 =========================  ============================  =============================================
 Revision                   Configuration                 Run 036
@@ -28,9 +26,10 @@ release 1.1, 132 MHz       ``signoff/gsq_r11.toml``      SIGNOFF OPEN, 30 passed
 release 1.1, 137.5 MHz     ``signoff/gsq_r11_eco.toml``  SIGNOFF FAIL, 28 passed, slack failed
 =========================  ============================  =============================================
 
-The clock check failed in the three revisions that it had read, on the
-pin of section 3. The scan shift, the X check, the timing models and the
-metal-only XOR passed where they ran.
+The clock check failed in all four revisions, on the pin of section 3.
+The scan shift, the X check, the timing models and the metal-only XOR
+passed in every revision where they ran, and ``make signoff`` ended with
+``make signoff: FAILED``.
 
 The steps of the base are listed below from the run's log.
 

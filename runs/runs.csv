@@ -30,5 +30,5 @@ run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,notes
 033_record_run,signoff (routed and GDS),0.356,0.000,0.014,0,0,579940,clean clone of 541d441; make signoff SIGNOFF_ARGS=--record; metal chains rerun in the same clone at 9197bc0 after an equivalence failure on u_ahb.config_hold_budget[13]; energy 398.5 pJ (pending) power 52.61 mW; SIGNOFF OPEN on the energy goal in all four configurations; clock check FAIL 2 pins over 150 ps (0.155 ns) spread 0.376 ns; 137.5 MHz base +0.167 ns after 14 hold buffers; models pass; wrote runs/signoff.csv
 034_record_run,signoff (routed and GDS),0.350,0.000,0.017,0,0,580124,clean clone of 50644c3; make signoff SIGNOFF_ARGS=--record beside run 035; closing round splits far clock loads by direction (trials on run 033's routed base: 140 ps target 0 pins over 0.144 ns spread 0.329; 130 ps target 0.133 ns but setup +0.265 hold +0.006); energy 398.83 pJ (pending) power 52.65 mW; SIGNOFF OPEN on the energy goal in all four configurations; clock check PASS in all four revisions; wrote runs/signoff.csv; 187 of 306 pins moved from release 1.1's places
 035_release_run,signoff (routed and GDS),0.350,0.000,0.017,0,0,580124,clean clone of 50644c3; make signoff SIGNOFF_ARGS=--release start to end in 122 min; not release 1.2 since 187 of 306 pins moved from release 1.1's places; SIGNOFF FAIL under the release bars on the pending energy goal alone in all four configurations (398.83 / 398.47 / 398.54 / 398.16 pJ); every own check passed; clock check PASS worst 0.144 ns spread 0.329 ns; 137.5 MHz +0.165 ns after 16 hold buffers; models pass 4 revisions x 3 corners; metal change 16 spares 46 nets XOR metal-only
-036_fixed_pins,signoff (routed and GDS),0.125,0.000,0.049,0,0,578848,clean clone of a6d4a2a (pins at release 1.1's places); make signoff SIGNOFF_ARGS=--record beside run 037; energy 400.05 pJ (pending) power 52.81 mW; SIGNOFF OPEN gsq and gsq_r11 on energy; SIGNOFF FAIL gsq_eco and gsq_r11_eco on slack -0.063 ns at 7.273 ns; clock check FAIL 1 pin 0.168 ns (split buffer beside a macro row) spread 0.334 ns; 32 spare clusters; wrote runs/signoff.csv (sign-off runs ended by 02:47)
+036_fixed_pins,signoff (routed and GDS),0.125,0.000,0.049,0,0,578848,clean clone of a6d4a2a (pins at release 1.1's places); make signoff SIGNOFF_ARGS=--record beside run 037; energy 400.05 pJ (pending) power 52.81 mW; SIGNOFF OPEN gsq and gsq_r11 on energy; SIGNOFF FAIL gsq_eco and gsq_r11_eco on slack -0.063 ns at 7.273 ns; clock check FAIL 1 pin 0.168 ns (split buffer beside a macro row) spread 0.334 ns; 32 spare clusters; wrote runs/signoff.csv; ended 02:52 without a restart
 037_release_run,signoff (routed and GDS),0.125,0.000,0.049,0,0,578848,clean clone of a6d4a2a; make signoff SIGNOFF_ARGS=--release; base failed record (setup +0.125 against +0.350) and clock check (1 pin 0.168 ns) and energy 400.05 pJ; stopped by hand in its chains after the 137.5 MHz ECO round; not release 1.2
